@@ -1,0 +1,262 @@
+=====================
+prd ports and registers
+=====================
+
+Ports
+=====
+
+Every port except the clocks and resets is registered at the block edge. Inputs are sampled on the rising edge of their clock, and outputs change only on that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - apb_clk
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to core_clk
+   * - apb_rst_n
+     - in
+     - 1
+     - async
+     - APB domain reset, active low
+   * - smp_tdata, smp_tvalid
+     - in
+     - 32, 1
+     - core_clk
+     - sample stream, I in bits 11:0, Q in bits 27:16
+   * - smp_tready
+     - out
+     - 1
+     - core_clk
+     - high whenever the core domain is out of reset
+   * - fft_out_tdata, fft_out_tuser, fft_out_tlast, fft_out_tvalid
+     - out
+     - 32, 2, 1, 1
+     - core_clk
+     - frames to the FFT engine, I in bits 15:0, Q in bits 31:16
+   * - fft_out_tready
+     - in
+     - 1
+     - core_clk
+     -
+   * - fft_in_tdata, fft_in_tuser, fft_in_tlast, fft_in_tvalid
+     - in
+     - 32, 5, 1, 1
+     - core_clk
+     - bins from the FFT engine, block exponent on tuser
+   * - fft_in_tready
+     - out
+     - 1
+     - core_clk
+     - from a register, low while the two-entry skid buffer is full
+   * - pt_in_data, pt_in_valid
+     - in
+     - 72, 1
+     - core_clk
+     - pass-through bus from the FFT engine
+   * - pt_out_data, pt_out_valid
+     - out
+     - 72, 1
+     - core_clk
+     - the same, exactly two cycles later
+   * - res_tdata, res_tlast, res_tvalid
+     - out
+     - 64, 1, 1
+     - core_clk
+     - result records
+   * - res_tready
+     - in
+     - 1
+     - core_clk
+     -
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - in
+     - 1, 1, 1, 12, 32
+     - apb_clk
+     - APB3 requester side
+   * - apb_prdata, apb_pready, apb_pslverr
+     - out
+     - 32, 1, 1
+     - apb_clk
+     - APB3 completer side
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     -
+     - low in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 4, 4
+     -
+     - scan chains, bit 0 on apb_clk, bits 3:1 on core_clk
+
+AXI4-Stream transfers follow the usual rules: a beat moves in a cycle with valid and ready high, and a source never drops valid or changes data before its beat has moved.
+
+Pass-through
+============
+
+``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid`` of exactly two ``core_clk`` cycles earlier, in every cycle, through resets of either domain. The stages have no reset, so the outputs are unknown for the first two cycles after power-up.
+
+Registers
+=========
+
+The APB slave answers with at least one wait state: ``apb_pready`` rises one or more cycles after the access phase begins. ID and SCRATCH are answered by the APB domain. Every other address is a core-side address, forwarded over the clock-domain bridge and answered when the core has performed it, within 12 APB cycles. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50524431
+     - identification
+   * - 0x004
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits, APB domain
+   * - 0x010
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE, bit 1 STD (0 ATSC, 1 P1), bit 2 CONT
+   * - 0x014
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 BUSY, bit 1 FLUSHING, bit 4 OVERFLOW (W1C), bit 5 OVERRUN (W1C), bits 15:8 ACQ_COUNT
+   * - 0x018
+     - THRESH
+     - RW
+     - 0xFFFFFFFF
+     - detection threshold
+   * - 0x01C
+     - LAST_METRIC
+     - RO
+     - 0
+     - metric at the last detected peak
+   * - 0x020
+     - SAMPLE_COUNT
+     - RO
+     - 0
+     - sample index n
+   * - 0x024
+     - PASS_CYCLES
+     - RO
+     - 0
+     - longest pass since ENABLE, in cycles (pass cycle budget in plan.rst)
+   * - 0x028
+     - SEARCH_CYCLES
+     - RO
+     - 0
+     - cycles of the last offset search, from the first read of its first pass to the last lane value of its last pass, stalls left out
+   * - 0x040
+     - REF_ADDR
+     - RW
+     - 0
+     - bits 8:0, reference word address
+   * - 0x044
+     - REF_DATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the reference word
+   * - 0x048
+     - REF_DATA_HI
+     - RW
+     - 0
+     - bits 63:32 of the reference word
+
+CTRL.ENABLE rising from 0 in idle starts the engine. STD and CONT may only be changed together with ENABLE rising, or while idle. Writing ENABLE to 0 while running aborts the acquisition without a record. The engine clears ENABLE itself at the end of an acquisition without CONT and after an error. BUSY is high from ENABLE to the return to idle. ACQ_COUNT counts completed acquisitions, and wraps.
+
+Reference window
+----------------
+
+A write to REF_DATA_LO holds its data. A write to REF_DATA_HI writes ``{REF_DATA_HI, held low half}`` to reference word REF_ADDR and then increments REF_ADDR. A read of REF_DATA_LO reads word REF_ADDR from the memory, returns bits 31:0 and holds bits 63:32; a read of REF_DATA_HI returns the held half and increments REF_ADDR. REF_ADDR wraps from 511 to 0.
+
+The three window registers are accepted only while the engine is idle (BUSY low and FLUSHING low). At any other time an access to them ends at once with ``apb_pslverr`` and has no effect, neither on the memory nor on REF_ADDR or the held halves, so that APB never touches the reference memory under a running pass.
+
+Errors
+------
+
+``apb_pslverr`` is high with ``apb_pready`` for: an unmapped address (read data 0), a write to a read-only register other than STATUS, a window access while not idle, and any core-side address while the core domain is in reset or the bridge has not yet seen the core come out of reset. Such an access has no effect.
+
+Result records
+==============
+
+Records are 64 bits on ``res_tdata``. Bits 63:60 give the type. Unused bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields
+   * - 1
+     - TIMING
+     - bit 59 STD, bits 47:32 fractional offset (signed, 1/65,536 bin), bits 31:0 s0, the sample index of the start of symbol 0
+   * - 3
+     - OFFSET
+     - bits 47:16 peak lane value, bits 15:0 integer offset (signed, -64 to 64)
+   * - 4
+     - BSYM
+     - bits 57:56 symbol s, bits 55:24 peak power (23 bits, zero-extended), bits 23:16 signaling value (0 for symbol 0), bits 10:0 tau_s
+   * - 5
+     - P1SIG
+     - bits 55:52 S2, bits 50:48 S1, bits 47:32 bits 31:16 of the S2 peak value, bits 31:0 S1 peak value
+   * - 15
+     - ERROR
+     - bits 3:0 code: 1 sample FIFO overflow, 2 history overrun
+
+An ATSC acquisition gives TIMING, OFFSET and BSYM 0 to 3, a P1 acquisition TIMING, OFFSET and P1SIG. The last record of each, and every ERROR record, has ``res_tlast`` high. The result output has a two-entry skid buffer behind a registered output.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB window access while a pass or transform runs
+     - ``apb_pslverr`` at once, no effect; the running pass is unchanged
+   * - APB window access while res_tready is held low with a record waiting
+     - the engine is not idle, so the access fails with ``apb_pslverr`` at once; it never waits for the result stream
+   * - FFT term and result term of the stall together
+     - one stall, lasting while either term holds
+   * - Stall while a macro read is in flight
+     - the macro output and every register behind it hold; the pass continues bit-exact when the stall ends
+   * - Sample arrives with the FIFO full
+     - sample dropped, OVERFLOW set, ERROR record 1, acquisition aborted
+   * - fft_out_tready held low past the history deadline
+     - ERROR record 2, OVERRUN set, the frame is finished with zero beats, acquisition aborted
+   * - Core reset during a bridge transfer
+     - the APB access ends with ``apb_pslverr``; a write that the core had already performed stays performed
+   * - APB reset during a bridge transfer
+     - the APB access is abandoned; the core completes or ignores it, and the next access after the reset works normally
+   * - Core reset while the FFT engine owes bins
+     - after the reset, flush frame, every beat discarded up to and including the flush answer
+   * - CTRL.ENABLE written to 0 while running
+     - abort as for an error, without a record
+   * - STATUS write with bit 4 or 5 set in the same cycle as the event that sets it
+     - the bit stays set

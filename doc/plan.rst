@@ -1,0 +1,437 @@
+=====================================
+prd preamble detector: specification
+=====================================
+
+The preamble detector ``prd`` finds the ATSC 3.0 bootstrap and the DVB-T2 P1 symbol in a stream of complex baseband samples, measures their timing and carrier offsets, and decodes their signaling. It is one flat block in IHP SG13G2 with one instance per chip, clocked by ``core_clk`` at 117.5 MHz and ``apb_clk`` at 50 MHz. The shared FFT engine lies to the west and the equalizer to the east, and the detector uses the FFT engine for every transform.
+
+Samples enter the sample FIFO and are written into the sample history, a ring of 3,072 samples in three SRAMs. The guard correlator runs on every sample and reports a preamble with its start and fractional carrier offset. The sequencer then sends the useful part of the symbol to the FFT engine, with the fractional offset removed, and the returned bins are normalized and written into the bin buffer. The lanes correlate the bins with the reference in passes, and the peak unit turns the lane sums into the integer offset and the signaling. Results leave as 64-bit records on the result stream. Ports, registers and records are specified in ``interface.rst``; this document gives the function, the arithmetic, the sequence and the physical plan.
+
+The bit-exact reference model is ``model/prd_model.py``. Every number below is an integer, ``>>`` is an arithmetic shift right (floor), and ``sat_b(v)`` clamps ``v`` to the signed range of ``b`` bits.
+
+Standards and sizes
+===================
+
+The block handles one standard at a time, selected by ``CTRL.STD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ATSC 3.0 bootstrap (STD = 0)
+     - DVB-T2 P1 (STD = 1)
+   * - Sample rate
+     - 6.144 MSps
+     - 9.14 MSps (64/7 MSps)
+   * - Core cycles per sample
+     - 19.1
+     - 12.85
+   * - Transform length N
+     - 2,048
+     - 1,024
+   * - Symbol structure
+     - symbol 0: C (520), A (2,048), B (504); symbols 1 to 3: B (504), C (520), A (2,048)
+     - C (542), A (1,024), B (482)
+   * - Active range of the passes
+     - 1,500 bins, k = -750 to 749
+     - 853 used carriers, k = -426 to 426, of which 384 are active
+   * - Reference
+     - ZC-times-PN bins of symbol 0, PN signs of symbols 1 to 3
+     - carrier map, S1 and S2 chip patterns
+
+Symbol structures follow ATSC A/321, System Discovery and Signaling (bootstrap signal structure), and ETSI EN 302 755, DVB-T2 (P1 symbol). In symbol 0 of the bootstrap, C is the last 520 samples of A, and B is the last 504 samples of A shifted up by one bin. In P1, C is the first 542 samples of A and B the last 482 samples of A, both shifted up by one carrier, with the shift's phase counted from the first sample of the P1 symbol. Bin k of an N-point transform is stored at index ``k mod N``.
+
+Sample input
+============
+
+A beat on the sample port carries one sample, I in ``smp_tdata[11:0]`` and Q in ``smp_tdata[27:16]``, both two's complement. The other bits are ignored. ``smp_tready`` is high whenever the core domain is out of reset, because the source runs at a fixed rate and cannot wait. While the engine is running, each sample enters an 8-entry FIFO outside the stall. A sample that finds the FIFO full is dropped, and sets ``STATUS.OVERFLOW`` and aborts the acquisition (see Errors). While the engine is idle, samples are dropped without notice and the FIFO is empty.
+
+The sample index n counts samples taken from the FIFO since the engine was enabled, from 0, in 32 bits.
+
+Sample history
+==============
+
+The history is a ring of 1,536 words in ``u_hist0`` (words 0 to 511), ``u_hist1`` (512 to 1,023) and ``u_hist2`` (1,024 to 1,535). Word ``w`` holds samples ``2w`` and ``2w + 1`` of the ring, sample ``n`` at ring position ``n mod 3072``. A sample occupies 24 bits, I in bits 11:0 and Q in bits 23:12 of its half, and the even sample is in bits 23:0, the odd one in bits 55:32. Bits 31:24 and 63:56 are written as zero.
+
+The history works in frames of 8 cycles on pairs of samples (n even, n + 1). A frame starts when two samples are in the FIFO and the stall is low. Its slots are six reads for the guard correlator, in the order of the read table below, then the write of the pair, then one read for FFT transmit. A read and the write of the same word in one frame therefore read the old contents. Because every history offset is even, each read fetches an aligned pair. The history takes at most two samples every 8 cycles, so at the P1 rate the FIFO drains after a stall at about one sample every 12 cycles.
+
+The fill count is the number of samples written since the engine was enabled, saturating at 3,072. A sample ``x(m)`` with ``m < 0`` is read as zero by the guard correlator, in the model and the RTL, so unwritten words are never used.
+
+Guard correlator
+================
+
+Rotation table
+--------------
+
+A phase ``p`` is 11 bits, in units of 1/2,048 of a turn. The table ``T[i] = floor(2047 * cos(2 * pi * i / 2048) + 0.5)`` for i = 0 to 512 gives ``cos(p)`` and ``sin(p)`` by quadrant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p[10:9]
+     - cos(p)
+     - sin(p)
+   * - 0
+     - T[i]
+     - T[512 - i]
+   * - 1
+     - -T[512 - i]
+     - T[i]
+   * - 2
+     - -T[i]
+     - -T[512 - i]
+   * - 3
+     - T[512 - i]
+     - -T[i]
+
+where ``i = p[8:0]``. The rotation of a sample ``x`` by phase ``p`` is
+
+``rot(x, p) = ((xI*c - xQ*s + 1024) >> 11, (xI*s + xQ*c + 1024) >> 11)`` with ``c = cos(p)``, ``s = sin(p)``,
+
+which gives 13-bit components. The same table and rotation serve the guard correlator and FFT transmit (module ``prd_sincos``, its table generated by ``model/gen_sincos.py``).
+
+Correlators
+-----------
+
+The two correlators compare a later sample with an earlier one at lag L over a window of W samples. Correlator 1 (C against A) runs D samples behind correlator 2 (A against B), so that both windows end on the last sample of B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ATSC
+     - P1
+   * - Correlator 1: L, W, D, rotated operand
+     - 2,048, 520, 504, none
+     - 542, 542, 964, earlier
+   * - Correlator 2: L, W, D, rotated operand
+     - 504, 504, 0, later
+     - 482, 482, 0, later
+   * - History reads (samples back from n)
+     - 504, 1,008, 1,024, 2,552, 3,072
+     - 482, 964, 1,506, 2,048
+
+For a correlator and a time n, let ``a = x(n - D)`` be the later operand and ``b = x(n - D - L)`` the earlier one, and ``m`` the index of the rotated operand. The rotated operand is replaced by ``rot(x(m), (-(m mod N) * 2048 / N) mod 2048)``, which removes the one-bin shift. The product is
+
+``q(n) = ((aI*bI + aQ*bQ) >> 8, (aQ*bI - aI*bQ) >> 8)``
+
+and the moving sum is ``S(n) = S(n - 1) + q(n) - q(n - W)``, 32 bits per component, with ``S = 0`` before n = 0. ``q(n - W)`` is recomputed from the history with the same rule, so the sum is exact. Correlator 1 reaches ``D + W + L = 3,072`` samples back for ATSC, which is the whole ring. Its oldest read is the word that the current pair overwrites, and it is read in the same frame before the write.
+
+Metric and detection
+--------------------
+
+The magnitude used throughout is ``mag(z) = min(2^31 - 1, max(|zI|, |zQ|) + (min(|zI|, |zQ|) >> 1))``. The metric is ``M(n) = min(2^32 - 1, mag(S1(n)) + mag(S2(n)))``, unsigned.
+
+While detection is armed, the first n with ``M(n) >= THRESH`` starts a peak search with peak value ``M(n)`` at ``n_peak = n``. A later sample with a strictly greater metric moves the peak. When 64 samples have passed without a move (n = n_peak + 64), the preamble is detected. Its last sample is ``n_peak``, so symbol 0 starts at ``s0 = n_peak - 3071`` (ATSC) or ``s0 = n_peak - 2047`` (P1). The metric is only compared after the sample counter has reached 64, which keeps the first samples after enable from detecting.
+
+Fractional frequency offset
+---------------------------
+
+The offset, in units of 1/65,536 of a bin and signed 16 bits, is the angle of F in turns, where F is ``S1(n_peak)`` for ATSC and ``norm16(S1(n_peak)) * norm16(S2(n_peak))`` (complex product, exact) for P1. ``norm16(z)`` shifts both components right by the smallest k that brings both into 16 signed bits.
+
+The angle is computed by CORDIC. F is first shifted right, both components by the smallest k that brings both into 23 signed bits. If ``FI < 0``, F is negated and the angle starts at 32,768, else at 0. Then for i = 0 to 15: if ``FQ >= 0``, ``(FI, FQ) = (FI + (FQ >> i), FQ - (FI >> i))`` and the angle grows by ``A[i]``, else ``(FI, FQ) = (FI - (FQ >> i), FQ + (FI >> i))`` and the angle falls by ``A[i]``, with ``A[i] = floor(65536 * atan(2^-i) / (2 * pi) + 0.5)``. Both new values come from the old ones. The result is the angle modulo 65,536, read as signed.
+
+FFT link
+========
+
+Every transform is one frame on the FFT output stream and one frame back on the FFT input stream. The output beat carries I in bits 15:0 and Q in bits 31:16, and ``fft_out_tlast`` marks the last beat. ``fft_out_tuser`` gives the kind of frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fft_out_tuser
+     - Frame
+     - Beats
+   * - 0
+     - forward, 2,048 points
+     - 2,048
+   * - 1
+     - forward, 1,024 points
+     - 1,024
+   * - 2
+     - inverse, 2,048 points
+     - 2,048
+   * - 3
+     - flush
+     - 1
+
+The engine returns N bins for each transform in order of index, with the block exponent on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The longest gap between two bins inside a frame is 32 cycles.
+
+FFT transmit
+------------
+
+Forward frames are the useful part of a symbol, read from the history: A of symbol 0 is samples ``s0 + 520`` to ``s0 + 2567`` (ATSC) or ``s0 + 542`` to ``s0 + 1565`` (P1), and A of bootstrap symbol k is ``s0 + 3072k + 1024`` to ``s0 + 3072k + 3071``. Each sample is sent as ``rot(x(m), p)`` sign-extended to 16 bits, which removes the fractional offset. With ``inc = ffo * 65536 / N`` (32 bits, modulo 2^32) and ``r = m - a0``, where ``a0`` is the first sample of A of symbol 0,
+
+``p = (((-inc * r) mod 2^32) + 2^20) >> 21, modulo 2048``.
+
+Inverse frames carry the products of a product pass (below), as ``(re >> 2, im >> 2)`` of the lane 0 product, in index order.
+
+A forward frame starts once its last sample is in the history. Before each read the history checks that the pair has not been overwritten: the read of the word that holds sample m is an overrun if ``wcount - m >= 3070``, where wcount is the number of samples written. The deadline is therefore 518 samples after the end of B for the bootstrap (about 9,900 core cycles) and 1,564 samples for P1 (about 20,100 cycles), less the detection latency of 64 samples. FFT transmit takes one history read per frame of 8 cycles and so sends at most one sample every 4 cycles.
+
+FFT receive
+-----------
+
+Each bin is normalized with its exponent e (0 to 30): ``y = sat_12(((x * 2^e) + 8) >> 4)`` for both components, round half up with saturation. Forward bins are written into the bin buffer at their index. For P1 the magnitude ``mag12(y) = min(2047, max(|yI|, |yQ|) + (min(|yI|, |yQ|) >> 1))`` of each bin is written too (below). Inverse frames are not stored. For each value of an inverse frame the power ``yI^2 + yQ^2`` goes to the peak unit.
+
+Bin buffer
+==========
+
+``u_bin0`` and ``u_bin1`` hold words 0 to 511 and 512 to 1,023. Word w holds bins 2w (bits 23:0) and 2w + 1 (bits 55:32), each as I in the low and Q in the high 12 bits. For ATSC the 2,048 bins fill both macros. For P1 the 1,024 bins are in ``u_bin0`` and their magnitudes, as (m, 0), at the same positions in ``u_bin1``. The P1 differential products (below) later replace the magnitudes in ``u_bin1``, product i at position i. A pass reads one bin per cycle and accesses a macro only when the next bin lies in a new word, since a macro with ``A_MEN`` low keeps its output.
+
+Reference memory
+================
+
+``u_ref`` is loaded over APB while the engine is idle (``interface.rst``). Its layout is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 299
+     - ZC-times-PN bins of bootstrap symbol 0, reference index u = 0 to 1,499 (bin k = u - 750), five per word: entry u in word u / 5 at bits ``12(u mod 5) + 11 : 12(u mod 5)``, I in the low and Q in the high 6 bits
+   * - 300 to 371
+     - PN signs of symbols 1, 2, 3 relative to symbol 0, 24 words each, bit ``u mod 64`` of word ``300 + 24(k - 1) + u / 64``; 1 negates entry u
+   * - 372 to 387
+     - S1 chips, chip positions i = 0 to 63 and 320 to 383 (128 positions, scrambling included), 8 positions a word, position j (0 to 127) at bits ``8(j mod 8) + 7 : 8(j mod 8)`` of word ``372 + j / 8``, bit t of that byte for pattern t
+   * - 388 to 451
+     - S2 chips, chip positions i = 64 to 319 (256 positions), 4 a word, position j at bits ``16(j mod 4) + 15 : 16(j mod 4)`` of word ``388 + j / 4``, bit t for pattern t
+   * - 452 to 465
+     - P1 carrier map, bit ``u mod 64`` of word ``452 + u / 64`` for used carrier u = k + 426 (0 to 852); 1 marks an active carrier
+
+Words 466 to 511 are free. The contents of the ZC, PN, chip and carrier tables are those of the standards, prepared by software, so the block holds no standard's sequence.
+
+Passes and lanes
+================
+
+A pass streams bins past the ``LANES`` lanes (8, set at synthesis, 6 to 10 allowed), one bin per cycle. The bin enters a broadcast register and each pair of lanes has its own input register. In offset passes the reference enters lane 0 and moves one lane per cycle, so lane l sees at time t the reference of time t - l. In pattern passes each lane takes its own chip and the chain is bypassed. Lane arithmetic with a 12-bit bin b and a 6-bit reference r is
+
+``p = (bI*rI + bQ*rQ, bQ*rI - bI*rQ)`` (b times the conjugate of r),
+
+from four 12 x 6 products, with the sums one stage later and the 32-bit accumulators one stage after that. Each accumulator component saturates at the signed 32-bit range. At the end of a pass each lane gives one value to the peak unit: ``mag(acc)`` in magnitude passes and ``accI`` in real passes (signed 32 bits).
+
+The passes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Bins read, t from 0
+     - Reference
+     - Lane value
+   * - 0
+     - ATSC offset pass, base ``o_b``
+     - ``d(t) = dn(b(j(t)), b(j(t - 1)))`` with ``j(t) = (-750 + o_b + t) mod 2048``, t = 0 to 1499 + LANES - 1
+     - ``dr(t) = dn6(r(t), r(t - 1))`` for t = 0 to 1,499, ``r(-1) = 0``, zero beyond
+     - mag
+   * - 1
+     - ATSC product pass, symbol s, offset o
+     - ``b((j + o) mod 2048)`` for j = 0 to 2,047
+     - ``r_s(u)`` with u = j + 750 for j <= 749, u = j - 1298 for j >= 1298, and zero between
+     - lane 0 product to FFT transmit
+   * - 2
+     - P1 offset pass, base ``o_b``
+     - magnitude at ``(-426 + o_b + t) mod 1024``, t = 0 to 852 + LANES - 1, as (m, 0)
+     - (31, 0) for an active carrier u = t, (-31, 0) for an unused one, zero beyond 852
+     - real
+   * - 3
+     - P1 differential pass, offset o
+     - ``b((k + o) mod 1024)`` for k = -426 to 426
+     - carrier map
+     - none: writes ``dn`` of each active carrier and the previous active one into ``u_bin1``
+   * - 4, 5
+     - P1 S1 or S2 pattern pass, base ``t_b``
+     - differential products of the S1 positions (128) or S2 positions (256) in order
+     - lane l: (31, 0) for chip 0, (-31, 0) for chip 1 of pattern ``t_b + l``
+     - real
+
+Here ``dn(c, d) = (sat_12((cI*dI + cQ*dQ + 1024) >> 11), sat_12((cQ*dI - cI*dQ + 1024) >> 11))`` is a bin times the conjugate of the previous one, and ``dn6`` the same for references with ``+ 16) >> 5`` and ``sat_6``. In the differential pass, the first active carrier has no predecessor and its product is zero. ``r_s(u)`` is entry u of the ZC table, negated where the PN sign bit of symbol s is 1 (s >= 1).
+
+Kind 0 is differential so that a timing error of the guard correlator, which turns into a phase ramp across the bins, becomes a common phase that the magnitude ignores. Lane l of an offset pass with base ``o_b`` measures the offset ``o_b + l``. The ATSC and P1 searches use ``o_b = -64 + pass * LANES`` for ``ceil(129 / LANES)`` passes (17 at 8 lanes) and consider offsets up to 64 only.
+
+Pass cycle budget
+-----------------
+
+A pass's cycle count runs from its first read to the cycle in which its last lane sum is complete, and leaves out stalled cycles. For an ATSC offset pass at eight lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Bins (1,500 plus LANES - 1 for the reference skew)
+     - 1,507
+   * - The previous bin of the first difference
+     - 1
+   * - Read pipeline: SRAM read, capture register at the macro, word select, difference product, normalize and broadcast register
+     - 5
+   * - Lane: input register, products, sums, accumulator
+     - 4
+   * - Total
+     - 1,517 of 1,520
+
+The lane values move to the peak unit through a chain of LANES registers, which it reads in the following LANES cycles while the next pass fills the pipeline, so passes follow back to back. The search of 17 passes takes about 17 x 1,508 + 9 = 25,645 cycles (218 us), against 58,750.
+
+Peak and decode
+===============
+
+The peak unit keeps the largest lane value of a search, over lanes and passes, with its index (offset or pattern). Only a strictly greater value replaces the peak, so the lowest index wins a tie. Lanes beyond offset 64, pattern 7 (S1) or pattern 15 (S2) are ignored.
+
+For a bootstrap symbol s, the peak of the inverse frame is the index ``tau_s`` (0 to 2,047) of the largest power, the first one on a tie. Symbol 0 carries no signaling and gives the reference ``tau_0``. For s = 1 to 3, the relative shift is ``delta = (tau_s - tau_(s-1)) mod 2048``, the code is ``g = ((delta + 4) >> 3) mod 256`` and the signaling value is its Gray decoding (bit 7 of the value is g[7], and each lower bit is the higher value bit XOR g at that bit). Taking the difference to the previous symbol removes the timing error of the guard correlator, which is common to all four symbols.
+
+P1 gives S1 (0 to 7) and S2 (0 to 15) as the indices of the largest real lane values of the S1 and S2 searches.
+
+Acquisition sequence
+====================
+
+Writing ``CTRL.ENABLE`` to 1 in idle starts the engine: the sample index, fill count and correlator sums are cleared and detection is armed. One acquisition follows:
+
+1. Detection. Record TIMING.
+2. Forward frame of A of symbol 0. The bins are written into the bin buffer.
+3. ATSC: offset passes (kind 0). P1: offset passes (kind 2). Record OFFSET.
+4. ATSC: for symbol s = 0 to 3, the product pass of symbol s at the found offset, sent as an inverse frame, and its peak. Record BSYM s. For s >= 1, the forward frame of A of symbol s and its bins come first.
+5. P1: differential pass, S1 pattern passes, S2 pattern passes. Record P1SIG.
+
+The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again and the sample index runs on. Otherwise ``CTRL.ENABLE`` is cleared and the engine is idle. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
+
+Errors and aborts
+-----------------
+
+An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. Then ``CTRL.ENABLE`` is cleared and the engine is idle. A software abort does the same without the record.
+
+After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
+
+Stall
+=====
+
+``fft_in_tvalid`` and ``res_tready`` are each registered once at the port. The stall is formed in the next cycle from these registers and the state of FFT receive and result output, and is the OR of two terms:
+
+* the FFT term: FFT receive is inside a frame (after its first beat and up to its last) and the registered ``fft_in_tvalid`` is low, and
+* the result term: a record is waiting to enter the result skid buffer and both of its entries are full.
+
+The wait for the first bin of a frame is a sequencer state, not a stall. In the cycle after the port registers change, the stall holds every unit that reads or writes an SRAM: history writes and reads, the guard correlator, FFT transmit's history reads and product input, FFT receive's buffer writes, the bin and reference read pipelines, every lane and the peak unit. It acts through ``A_MEN`` of all six macros and through the enables of their clock gates, so no unit consumes a held macro output. The sample FIFO, the FFT output stage, the FFT input skid buffer and the result skid buffer are outside the stall, and ``fft_in_tready`` comes from a register.
+
+Sample FIFO depth
+-----------------
+
+The FFT engine pauses at most 32 cycles inside a frame and ``res_tready`` is low for at most 32 consecutive cycles, so one stall lasts at most 64 cycles. At the P1 rate, at most ``ceil(64 / 12.85) + 1 = 7`` samples arrive meanwhile, plus one waiting for its pair, which the 8-entry FIFO holds. Afterwards the history drains the FIFO at a net 0.17 samples per cycle, so another stall of that length must wait at least 48 cycles. A longer stall overflows the FIFO.
+
+Resets
+======
+
+Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
+
+* A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side address at once with ``apb_pslverr``. After it, the flush of the FFT link follows, and the reference memory contents are kept.
+* A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.
+* The pass-through stages have no reset and keep their two cycles of latency through either reset.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Registers
+   * - core_clk
+     - 8.51 ns
+     - 40 ns
+     - everything except the APB slave and the bridge's APB side
+   * - apb_clk
+     - 20 ns
+     - 40 ns
+     - APB slave, ID, SCRATCH, bridge's APB side
+
+The clocks are asynchronous. In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clock ports carry the scan clock. Every flip-flop is a scan flip-flop, and the chains are separate by clock domain (chain 0 on apb_clk, chains 1 to 3 on core_clk), so no lockup latch is needed. ``test_mode`` opens every clock gate through its test enable.
+
+Clock gating is explicit, through ``prd_clock_gate`` (``sg13g2_slgcp_1``): one gate for each lane, each read pipeline stage group and each register bank. A gate's enable includes the synchronous reset, so that gated registers reset.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``prd``
+     - top: port registers, reset synchronizers, stall, wiring
+   * - ``prd_front``
+     - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, product FIFO), ``prd_sincos``
+   * - ``prd_engine``
+     - ``prd_binbuf`` (``u_bin0``, ``u_bin1``, bin read pipeline), ``prd_refmem`` (``u_ref``, reference read pipeline, APB access), ``prd_lane_array`` and ``prd_lane``, pass control
+   * - ``prd_seq``
+     - acquisition sequence, abort and flush, cycle counters
+   * - ``prd_fft_rx``
+     - FFT input skid buffer, normalization, magnitudes, inverse-frame power, discard
+   * - ``prd_peak``
+     - maxima over lanes and passes, inverse-frame peak, Gray decoding, record fields
+   * - ``prd_res_out``
+     - result skid buffer and registered output
+   * - ``prd_core_regs``
+     - registers of the core domain, reference window
+   * - ``prd_apb_regs``
+     - APB slave, ID, SCRATCH, bridge requests
+   * - ``prd_cdc``
+     - four-phase bridge, reset state of each side into the other
+   * - ``prd_pass``
+     - pass-through stages
+   * - ``prd_sram_512x64``, ``prd_clock_gate``, ``prd_sync``, ``prd_reset_sync``
+     - wrappers of the macro, the clock gate, the two-stage synchronizer and the reset synchronizer
+
+Unit interfaces
+---------------
+
+All unit signals are active high and on ``core_clk`` unless they belong to the APB side. A pulse lasts one cycle.
+
+Front end (``prd_front``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - run
+     - level: the FIFO accepts samples and the history and correlators process them; low flushes the FIFO
+   * - start
+     - pulse with run rising: clears the sample index, fill count, sums and detection
+   * - arm
+     - level: detection may fire; the sequencer lowers it after det_valid
+   * - det_valid, det_start, det_ffo, det_metric
+     - pulse once the fractional offset is computed; s0, offset and peak metric stay valid until the next detection
+   * - tx_start, tx_mode, tx_symbol
+     - pulse: mode 0 sends the forward frame of A of symbol tx_symbol (fft_out_tuser 0 or 1 by std), mode 1 the inverse frame from the products (tuser 2), mode 2 a flush (tuser 3)
+   * - tx_abort
+     - pulse: a frame in progress is finished with zero beats; without one it does nothing
+   * - tx_busy, tx_done
+     - level from tx_start until the last beat has moved; pulse when it moves
+   * - prod_valid, prod_re, prod_im
+     - lane 0 product of a product pass, 19 bits each, already qualified by the stall
+   * - prod_free
+     - free entries of the 32-entry product FIFO; the engine keeps its product reads in flight below it
+   * - overflow, overrun
+     - pulse on a dropped sample or on a history read that failed the overrun check; on an overrun FFT transmit finishes the frame with zero beats
+   * - sample_count
+     - sample index n
+
+Engine (``prd_engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - bin_we, bin_index, bin_data, mag_data
+     - one normalized bin from FFT receive, already qualified by the stall; bins arrive in index order, so the engine pairs them into words; mag_data goes to ``u_bin1`` at the same index when std is 1
+   * - pass_start, pass_kind, pass_base, pass_offset, pass_symbol
+     - pulse in a cycle with pass_ready: starts a pass of the kind in the passes table; base and offset are signed
+   * - pass_ready
+     - level: the reads of the previous pass have all been issued, so a new pass may start
+   * - pass_done, pass_cycles
+     - pulse when a pass has ended (after its last lane value, last product or last write); pass_cycles is its count by the budget rule, for kinds 0 and 2
+   * - lane_valid, lane_value, lane_index
+     - after an offset or pattern pass, LANES values in lane order, one per unstalled cycle
+   * - ref_req, ref_write, ref_addr, ref_wdata, ref_ack, ref_rdata
+     - reference word access from the register window, only while idle; ref_ack pulses when done, with the read word

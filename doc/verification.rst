@@ -1,0 +1,37 @@
+============
+Verification
+============
+
+The reference model ``model/prd_model.py`` implements ``plan.rst`` bit for bit, together with a model of the FFT engine. ``model/gen_cases.py`` builds the stimulus of each case, runs the model on it and writes the case files into ``tests/cases/``. The self-checking testbench ``tb/prd_tb.sv`` drives the ports from those files and compares every FFT frame that the detector sends and every result record with the model's.
+
+Case files
+==========
+
+A case NAME consists of the following files in ``tests/cases/``, all read with ``$readmemh``. Each line is one hexadecimal word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line format
+     - Contents
+   * - NAME.cfg
+     - 32 bits
+     - word 0 CTRL value that starts the case, 1 THRESH, 2 sample count, 3 record count, 4 FFT output beat count, 5 FFT input beat count, 6 acquisitions, 7 LAST_METRIC at the end, 8 samples per beat gap (core cycles between sample beats)
+   * - NAME.ref
+     - 64 bits, 512 lines
+     - reference memory image, loaded over APB before the start
+   * - NAME.smp
+     - 32 bits
+     - sample beats (smp_tdata)
+   * - NAME.fto
+     - 48 bits: tuser (47:40), tlast (39:32), data (31:0)
+     - expected FFT output beats, flush frames left out
+   * - NAME.fti
+     - 48 bits: tuser (47:40), tlast (39:32), data (31:0)
+     - FFT input beats, frame by frame, the answers to the frames of NAME.fto in order
+   * - NAME.res
+     - 72 bits: tlast (71:64), data (63:0)
+     - expected result records
+
+The FFT engine model of the testbench answers a flush frame with one beat (``fft_in_tuser = 31``, ``fft_in_tlast`` high, data zero) and every other frame, after comparing it with NAME.fto, with the next frame of NAME.fti. The model's forward transform is ``X[j] = sum x[m] exp(-2 pi i j m / N)`` and its inverse the same with a positive exponent and no scaling. The engine sends ``round(X / 2^e)`` per component with the smallest e that fits 16 signed bits, round half to even.
