@@ -220,7 +220,7 @@ Records are 64 bits on ``res_tdata``. Bits 63:60 give the type. Unused bits are 
      - bits 47:16 peak lane value, bits 15:0 integer offset (signed, -64 to 64)
    * - 4
      - BSYM
-     - bits 57:56 symbol s, bits 55:24 peak power (23 bits, zero-extended), bits 23:16 signaling value (0 for symbol 0), bits 10:0 tau_s
+     - bits 57:56 symbol s, bits 55:24 peak power (24 bits, zero-extended), bits 23:16 signaling value (0 for symbol 0), bits 10:0 tau_s
    * - 5
      - P1SIG
      - bits 55:52 S2, bits 50:48 S1, bits 47:32 bits 31:16 of the S2 peak value, bits 31:0 S1 peak value

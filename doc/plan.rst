@@ -121,7 +121,7 @@ Metric and detection
 
 The magnitude used throughout is ``mag(z) = min(2^31 - 1, max(|zI|, |zQ|) + (min(|zI|, |zQ|) >> 1))``. The metric is ``M(n) = min(2^32 - 1, mag(S1(n)) + mag(S2(n)))``, unsigned.
 
-While detection is armed, the first n with ``M(n) >= THRESH`` starts a peak search with peak value ``M(n)`` at ``n_peak = n``. A later sample with a strictly greater metric moves the peak. When 64 samples have passed without a move (n = n_peak + 64), the preamble is detected. Its last sample is ``n_peak``, so symbol 0 starts at ``s0 = n_peak - 3071`` (ATSC) or ``s0 = n_peak - 2047`` (P1). The metric is only compared after the sample counter has reached 64, which keeps the first samples after enable from detecting.
+While detection is armed, the first n with ``M(n) >= THRESH`` starts a peak search with peak value ``M(n)`` at ``n_peak = n``. A later sample with a strictly greater metric moves the peak. When 64 samples have passed without a move (n = n_peak + 64), the preamble is detected. Its last sample is ``n_peak``, so symbol 0 starts at ``s0 = n_peak - 3071`` (ATSC) or ``s0 = n_peak - 2047`` (P1). The metric is compared from n = 64 on, which keeps the first samples after enable from detecting. Sample ``n_peak + 64`` is compared before the detection is declared, so a greater metric there still moves the peak. The sample index and s0 are counted modulo 2^32.
 
 Fractional frequency offset
 ---------------------------
@@ -159,18 +159,18 @@ The engine returns N bins for each transform in order of index, with the block e
 FFT transmit
 ------------
 
-Forward frames are the useful part of a symbol, read from the history: A of symbol 0 is samples ``s0 + 520`` to ``s0 + 2567`` (ATSC) or ``s0 + 542`` to ``s0 + 1565`` (P1), and A of bootstrap symbol k is ``s0 + 3072k + 1024`` to ``s0 + 3072k + 3071``. Each sample is sent as ``rot(x(m), p)`` sign-extended to 16 bits, which removes the fractional offset. With ``inc = ffo * 65536 / N`` (32 bits, modulo 2^32) and ``r = m - a0``, where ``a0`` is the first sample of A of symbol 0,
+Forward frames are the useful part of a symbol, read from the history: A of symbol 0 is samples ``s0 + 520`` to ``s0 + 2567`` (ATSC) or ``s0 + 542`` to ``s0 + 1565`` (P1), and A of bootstrap symbol k is ``s0 + 3072k + 1024`` to ``s0 + 3072k + 3071``. Each sample is sent as ``rot(x(m), p)`` sign-extended to 16 bits, which removes the fractional offset. A sample with ``m < 0`` is sent as zero. With ``inc = ffo * 65536 / N`` (32 bits, modulo 2^32) and ``r = m - a0``, where ``a0`` is the first sample of A of symbol 0,
 
 ``p = (((-inc * r) mod 2^32) + 2^20) >> 21, modulo 2048``.
 
-Inverse frames carry the products of a product pass (below), as ``(re >> 2, im >> 2)`` of the lane 0 product, in index order.
+Inverse frames carry the products of a product pass (below), as ``(sat_16(re >> 2), sat_16(im >> 2))`` of the lane 0 product, in index order.
 
 A forward frame starts once its last sample is in the history. Before each read the history checks that the pair has not been overwritten: the read of the word that holds sample m is an overrun if ``wcount - m >= 3070``, where wcount is the number of samples written. The deadline is therefore 518 samples after the end of B for the bootstrap (about 9,900 core cycles) and 1,564 samples for P1 (about 20,100 cycles), less the detection latency of 64 samples. FFT transmit takes one history read per frame of 8 cycles and so sends at most one sample every 4 cycles.
 
 FFT receive
 -----------
 
-Each bin is normalized with its exponent e (0 to 30): ``y = sat_12(((x * 2^e) + 8) >> 4)`` for both components, round half up with saturation. Forward bins are written into the bin buffer at their index. For P1 the magnitude ``mag12(y) = min(2047, max(|yI|, |yQ|) + (min(|yI|, |yQ|) >> 1))`` of each bin is written too (below). Inverse frames are not stored. For each value of an inverse frame the power ``yI^2 + yQ^2`` goes to the peak unit.
+Each bin is normalized with its exponent e (0 to 30): ``y = sat_12(((x * 2^e) + 8) >> 4)`` for both components, round half up with saturation. Forward bins are written into the bin buffer at their index. For P1 the magnitude ``mag12(y) = min(2047, max(|yI|, |yQ|) + (min(|yI|, |yQ|) >> 1))`` of each bin is written too (below). Inverse frames are not stored, and they are normalized without the exponent, ``y = sat_12((x + 8) >> 4)``, because the engine scales each frame to its peak and the absolute scale would saturate most values. For each value of an inverse frame the power ``yI^2 + yQ^2`` (24 bits) goes to the peak unit.
 
 Bin buffer
 ==========
@@ -207,7 +207,7 @@ A pass streams bins past the ``LANES`` lanes (8, set at synthesis, 6 to 10 allow
 
 ``p = (bI*rI + bQ*rQ, bQ*rI - bI*rQ)`` (b times the conjugate of r),
 
-from four 12 x 6 products, with the sums one stage later and the 32-bit accumulators one stage after that. Each accumulator component saturates at the signed 32-bit range. At the end of a pass each lane gives one value to the peak unit: ``mag(acc)`` in magnitude passes and ``accI`` in real passes (signed 32 bits).
+from four 12 x 6 products, with the sums one stage later and the 32-bit accumulators one stage after that. Each accumulator component saturates at the signed 32-bit range. The largest sum that a pass can reach is about 197.5 million (1,507 terms of at most 2^17), below 2^31, so the saturation is a guard that no input within this specification reaches. At the end of a pass each lane gives one value to the peak unit: ``mag(acc)`` in magnitude passes and ``accI`` in real passes (signed 32 bits).
 
 The passes are:
 
@@ -245,7 +245,7 @@ The passes are:
      - lane l: (31, 0) for chip 0, (-31, 0) for chip 1 of pattern ``t_b + l``
      - real
 
-Here ``dn(c, d) = (sat_12((cI*dI + cQ*dQ + 1024) >> 11), sat_12((cQ*dI - cI*dQ + 1024) >> 11))`` is a bin times the conjugate of the previous one, and ``dn6`` the same for references with ``+ 16) >> 5`` and ``sat_6``. In the differential pass, the first active carrier has no predecessor and its product is zero. ``r_s(u)`` is entry u of the ZC table, negated where the PN sign bit of symbol s is 1 (s >= 1).
+Here ``dn(c, d) = (sat_12((cI*dI + cQ*dQ + 1024) >> 11), sat_12((cQ*dI - cI*dQ + 1024) >> 11))`` is a bin times the conjugate of the previous one, and ``dn6`` the same for references with ``+ 16) >> 5`` and ``sat_6``. In the differential pass, the first active carrier has no predecessor and its product is zero. ``r_s(u)`` is entry u of the ZC table, negated with ``sat_6`` where the PN sign bit of symbol s is 1 (s >= 1), so that -32 becomes 31. Lanes beyond the last pattern of a pattern pass get a zero reference.
 
 Kind 0 is differential so that a timing error of the guard correlator, which turns into a phase ramp across the bins, becomes a common phase that the magnitude ignores. Lane l of an offset pass with base ``o_b`` measures the offset ``o_b + l``. The ATSC and P1 searches use ``o_b = -64 + pass * LANES`` for ``ceil(129 / LANES)`` passes (17 at 8 lanes) and consider offsets up to 64 only.
 
@@ -275,7 +275,7 @@ The lane values move to the peak unit through a chain of LANES registers, which 
 Peak and decode
 ===============
 
-The peak unit keeps the largest lane value of a search, over lanes and passes, with its index (offset or pattern). Only a strictly greater value replaces the peak, so the lowest index wins a tie. Lanes beyond offset 64, pattern 7 (S1) or pattern 15 (S2) are ignored.
+The peak unit keeps the largest lane value of a search, over lanes and passes, with its index (offset or pattern). The first value considered always sets the peak, and after it only a strictly greater value replaces it, so the lowest index wins a tie. Lanes beyond offset 64, pattern 7 (S1) or pattern 15 (S2) are ignored.
 
 For a bootstrap symbol s, the peak of the inverse frame is the index ``tau_s`` (0 to 2,047) of the largest power, the first one on a tie. Symbol 0 carries no signaling and gives the reference ``tau_0``. For s = 1 to 3, the relative shift is ``delta = (tau_s - tau_(s-1)) mod 2048``, the code is ``g = ((delta + 4) >> 3) mod 256`` and the signaling value is its Gray decoding (bit 7 of the value is g[7], and each lower bit is the higher value bit XOR g at that bit). Taking the difference to the previous symbol removes the timing error of the guard correlator, which is common to all four symbols.
 
@@ -292,7 +292,7 @@ Writing ``CTRL.ENABLE`` to 1 in idle starts the engine: the sample index, fill c
 4. ATSC: for symbol s = 0 to 3, the product pass of symbol s at the found offset, sent as an inverse frame, and its peak. Record BSYM s. For s >= 1, the forward frame of A of symbol s and its bins come first.
 5. P1: differential pass, S1 pattern passes, S2 pattern passes. Record P1SIG.
 
-The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again and the sample index runs on. Otherwise ``CTRL.ENABLE`` is cleared and the engine is idle. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
+The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again after the last record, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine is idle. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
 
 Errors and aborts
 -----------------
@@ -435,3 +435,103 @@ Engine (``prd_engine``):
      - after an offset or pattern pass, LANES values in lane order, one per unstalled cycle
    * - ref_req, ref_write, ref_addr, ref_wdata, ref_ack, ref_rdata
      - reference word access from the register window, only while idle; ref_ack pulses when done, with the read word
+
+Physical plan
+=============
+
+Area and outline
+----------------
+
+The outline is a rectangle of about 1.6:1 at 53% utilization, counted as standard cells (without fill, decap or tap cells) plus macros over the core area. The first estimate is 31,000 cells at about 19 um2 each after scan, clock tree and repair (0.59 mm2) plus six macros of 784.48 x 191.34 um (0.90 mm2), 1.49 mm2 in all. At 53% the core is 2.81 mm2, 2,121 x 1,326 um at 1.6:1. The outline is fixed at RTL freeze from the measured area, and the floorplan script derives every row, channel and region from the core size, so that only the two figures change.
+
+Floorplan
+---------
+
+The six macros stand in three rows on the west three quarters of the core, two in each row with a 60 um gap between them (2 x 784.48 + 60 = 1,629 um). The gap is the vertical passage for the clock trunk and the stall. The rows leave two horizontal channels for logic, a corridor along the north edge and a column on the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro
+     - East macro
+     - y (um, first estimate)
+     - Pins face
+   * - South, flush with the core edge
+     - ``u_hist0`` (MX)
+     - ``u_hist1`` (MX)
+     - 0
+     - channel A
+   * - Middle
+     - ``u_hist2`` (R0)
+     - ``u_ref`` (MX)
+     - 481
+     - channel A (hist2), channel B (ref)
+   * - North
+     - ``u_bin0`` (R0)
+     - ``u_bin1`` (R0)
+     - 1,075
+     - channel B
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Contents
+     - Cell density
+   * - Channel A
+     - 1,629 x 290
+     - sample input, history port logic, guard correlator, FFT transmit
+     - about 35%
+   * - Channel B, west half
+     - 785 x 402
+     - FFT receive, ``u_bin0`` port logic
+     - about 20%
+   * - Lane region
+     - channel B east half and the middle band of the east column, about 1,277 x 402
+     - lane array, broadcast register at the mouth of channel B, ``u_bin1`` and ``u_ref`` port logic
+     - at most 55%
+   * - East column, south
+     - 492 x 672
+     - peak unit, result output, sequencer
+     - about 30%
+   * - East column, north
+     - 492 x 251
+     - register file, bridge, pass-through stage 2
+     - about 35%
+   * - Corridor
+     - 1,629 x 60
+     - pass-through bus and stage 1
+     - low
+
+The heights add up as 191 (south row) + 290 (channel A) + 191 (middle row) + 402 (channel B) + 191 (north row) + 60 (corridor) = 1,326 um. The lane array holds about 0.27 mm2 of cells at eight lanes, so its region of about 0.51 mm2 runs at about 53%. The broadcast register at the mouth of channel B reaches every lane within about 800 um.
+
+Pins are placed by interface: ``core_clk`` on the north edge above the macro gap; the APB, ``apb_clk``, resets and scan pins on the north edge of the east column; the sample and FFT output pins on the west edge at channel A, the FFT input pins at channel B and the pass-through input at the corridor; the results on the east edge at the south band and the pass-through output at the corridor. The pass-through bus runs west to east in the corridor, with stage 1 at about one third and stage 2 at about two thirds of the width, so it never enters the channels.
+
+Signals route on Metal2 to Metal5. The supply grid uses Metal1 rails, Metal5 horizontal straps over each macro that cross its Metal4 supply pins (VDD and VDDARRAY on ``VDD``), and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 belongs to the chip grid and is never drawn. Static IR drop is at most 2% on each rail, with the feed points at the block's TopMetal1 pins.
+
+Timing budgets
+--------------
+
+The slow corner is 1.08 V and 125 C with 5% OCV, setup uncertainty 255 ps and hold uncertainty 50 ps. Hold is met at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Macro clock to capture register
+     - 6.5 ns read plus 5% derate leaves about 1.4 ns for wire, setup and uncertainty, so no logic and no clock skew against the macro
+   * - Macro input hold
+     - up to 1.05 ns at the slow corner (A_DIN, A_BM) and 0.85 ns (A_ADDR), so every live input is driven from a register and gets delay cells at the macro pins
+   * - Port registers
+     - every port is registered at the edge, with its budget counted from the mean clock arrival
+   * - Stall to clock-gate enables and A_MEN
+     - one cycle across up to 2.9 mm (result ready register in the east column to ``u_hist0``), through the macro gap, about 4.4 ns against 7 ns
+   * - Broadcast register to lane input registers
+     - one cycle across the lane region
+   * - Pass-through
+     - three segments of about 710 um, each with a full cycle less the port budget
+   * - Bridge
+     - held data, bounded by ``set_max_delay -ignore_clock_latency`` with the hold check cut

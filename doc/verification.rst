@@ -35,3 +35,14 @@ A case NAME consists of the following files in ``tests/cases/``, all read with `
      - expected result records
 
 The FFT engine model of the testbench answers a flush frame with one beat (``fft_in_tuser = 31``, ``fft_in_tlast`` high, data zero) and every other frame, after comparing it with NAME.fto, with the next frame of NAME.fti. The model's forward transform is ``X[j] = sum x[m] exp(-2 pi i j m / N)`` and its inverse the same with a positive exponent and no scaling. The engine sends ``round(X / 2^e)`` per component with the smallest e that fits 16 signed bits, round half to even.
+
+Generated signals
+=================
+
+The cases use signals of the standards' structure built from the project's own sequences, because the standards' tables are software data that the block only receives over APB.
+
+* Bootstrap: a Zadoff-Chu sequence of length 1,499 and root 137 on bins -749 to 749 with bin 0 empty, times a PN sequence from the 16-bit LFSR x^16 + x^14 + x^13 + x^11 + 1 with seed 0xACE1, one bit for each pair of bins +k and -k, 749 bits a symbol, running on across symbols. Symbols 1 to 3 carry 8-bit signaling values, each as the Gray code of the value times 8 added to the previous symbol's cyclic shift.
+* P1: an own carrier map of 384 active carriers among the 853 used ones, S1 and S2 patterns from Walsh-Hadamard rows under a mask, an own scrambling sequence, and DBPSK over the active carriers.
+* Channel: lead-in noise, integer and fractional carrier offset, white noise, and in ``atsc_offset`` a second path 12 samples later, which moves the detected timing by 9 samples.
+
+Every case runs at least 2,048 samples past the last sample that it needs. In CONT mode the preambles are 8,000 samples apart, and the generator checks that the model re-arms detection before the next preamble begins and that the metric stays below THRESH until then. ``python3 model/gen_cases.py`` rewrites every case, and ``--check`` compares a fresh copy with ``tests/cases/``.
