@@ -1,0 +1,5 @@
+# checks
+
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck
