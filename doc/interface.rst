@@ -192,14 +192,14 @@ CTRL.ENABLE rising from 0 in idle starts the engine. STD and CONT may only be ch
 Reference window
 ----------------
 
-A write to REF_DATA_LO holds its data. A write to REF_DATA_HI writes ``{REF_DATA_HI, held low half}`` to reference word REF_ADDR and then increments REF_ADDR. A read of REF_DATA_LO reads word REF_ADDR from the memory, returns bits 31:0 and holds bits 63:32; a read of REF_DATA_HI returns the held half and increments REF_ADDR. REF_ADDR wraps from 511 to 0.
+A write to REF_DATA_LO holds its data. A write to REF_DATA_HI writes ``{REF_DATA_HI, held low half}`` to reference word REF_ADDR and then increments REF_ADDR. A read of REF_DATA_LO reads word REF_ADDR from the memory, returns bits 31:0 and holds bits 63:32. A read of REF_DATA_HI returns that held half and increments REF_ADDR. The half held for writes and the half held by reads are separate, so a read of REF_DATA_LO always returns memory contents. REF_ADDR wraps from 511 to 0. A reset of the core domain clears REF_ADDR and both held halves.
 
-The three window registers are accepted only while the engine is idle (BUSY low and FLUSHING low). At any other time an access to them ends at once with ``apb_pslverr`` and has no effect, neither on the memory nor on REF_ADDR or the held halves, so that APB never touches the reference memory under a running pass.
+The three window registers, REF_ADDR included, are accepted only while the engine is idle (BUSY low and FLUSHING low), judged when the core performs the access. At any other time an access to them ends at once with ``apb_pslverr`` and has no effect, neither on the memory nor on REF_ADDR or the held halves, so that APB never touches the reference memory under a running pass.
 
 Errors
 ------
 
-``apb_pslverr`` is high with ``apb_pready`` for: an unmapped address (read data 0), a write to a read-only register other than STATUS, a window access while not idle, and any core-side address while the core domain is in reset or the bridge has not yet seen the core come out of reset. Such an access has no effect.
+``apb_pslverr`` is high with ``apb_pready`` for: an unmapped address (read data 0), a write to a read-only register other than STATUS, a window access while not idle, and any core-side address while the core domain is in reset or the bridge has not yet seen the core come out of reset. Such an access has no effect and reads as zero. Unmapped addresses above 0x00F are forwarded to the core, which refuses them. During the first three APB cycles after an APB reset, a core-side access waits rather than fails.
 
 Result records
 ==============
@@ -260,3 +260,5 @@ Where requests meet
      - abort as for an error, without a record
    * - STATUS write with bit 4 or 5 set in the same cycle as the event that sets it
      - the bit stays set
+   * - CTRL write in the same cycle as the engine clears ENABLE
+     - ENABLE is cleared; STD and CONT take the written values

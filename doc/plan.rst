@@ -154,7 +154,7 @@ Every transform is one frame on the FFT output stream and one frame back on the 
      - flush
      - 1
 
-The engine returns N bins for each transform in order of index, with the block exponent on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The longest gap between two bins inside a frame is 32 cycles.
+The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The longest gap between two bins inside a frame is 32 cycles.
 
 FFT transmit
 ------------
@@ -292,12 +292,12 @@ Writing ``CTRL.ENABLE`` to 1 in idle starts the engine: the sample index, fill c
 4. ATSC: for symbol s = 0 to 3, the product pass of symbol s at the found offset, sent as an inverse frame, and its peak. Record BSYM s. For s >= 1, the forward frame of A of symbol s and its bins come first.
 5. P1: differential pass, S1 pattern passes, S2 pattern passes. Record P1SIG.
 
-The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again after the last record, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine is idle. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
+The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again once the last record has been handed to the result output, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine becomes idle once every record has left the port. The engine starts whenever it is idle with ``CTRL.ENABLE`` high, so a start written during a flush or an abort takes effect when that ends. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
 
 Errors and aborts
 -----------------
 
-An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. Then ``CTRL.ENABLE`` is cleared and the engine is idle. A software abort does the same without the record.
+An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. Then ``CTRL.ENABLE`` is cleared and the engine is idle. A software abort does the same without the record.
 
 After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
 

@@ -17,7 +17,7 @@ A case NAME consists of the following files in ``tests/cases/``, all read with `
      - Contents
    * - NAME.cfg
      - 32 bits
-     - word 0 CTRL value that starts the case, 1 THRESH, 2 sample count, 3 record count, 4 FFT output beat count, 5 FFT input beat count, 6 acquisitions, 7 LAST_METRIC at the end, 8 samples per beat gap (core cycles between sample beats)
+     - word 0 CTRL value that starts the case, 1 THRESH, 2 sample count, 3 record count, 4 FFT output beat count, 5 FFT input beat count, 6 acquisitions, 7 LAST_METRIC at the end, 8 core cycles from one sample beat to the next at the case's sample rate
    * - NAME.ref
      - 64 bits, 512 lines
      - reference memory image, loaded over APB before the start
