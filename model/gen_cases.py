@@ -386,7 +386,9 @@ def generate(folder, verbose):
 
 def compare(generated, committed):
     names = sorted(path.name for path in generated.iterdir())
-    present = sorted(path.name for path in committed.iterdir() if path.name != ".gitkeep")
+    # other checks keep their own inputs here (patches, scripts), so only case files count
+    suffixes = {".cfg", ".ref", ".smp", ".fto", ".fti", ".res"}
+    present = sorted(path.name for path in committed.iterdir() if path.suffix in suffixes)
     differ = [name for name in names if not (committed / name).exists()
               or (committed / name).read_bytes() != (generated / name).read_bytes()]
     extra = sorted(set(present) - set(names))
