@@ -359,7 +359,7 @@ Units
    * - ``prd``
      - top: port registers, reset synchronizers, stall, wiring
    * - ``prd_front``
-     - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, product FIFO), ``prd_sincos``
+     - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, 16-entry product FIFO), ``prd_sincos``
    * - ``prd_engine``
      - ``prd_binbuf`` (``u_bin0``, ``u_bin1``, bin read pipeline), ``prd_refmem`` (``u_ref``, reference read pipeline, APB access), ``prd_lane_array`` and ``prd_lane``, pass control
    * - ``prd_seq``
@@ -410,7 +410,7 @@ Front end (``prd_front``):
    * - prod_valid, prod_re, prod_im
      - lane 0 product of a product pass, 19 bits each, already qualified by the stall
    * - prod_free
-     - free entries of the 32-entry product FIFO; the engine keeps its product reads in flight below it
+     - free entries of the 16-entry product FIFO; the engine keeps its product reads in flight below it
    * - overflow, overrun
      - pulse on a dropped sample or on a history read that failed the overrun check; on an overrun FFT transmit finishes the frame with zero beats
    * - sample_count
