@@ -1,5 +1,131 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
 # checks
 
 .PHONY: xcheck
 xcheck:
 	scripts/xcheck
+
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+SIGNOFF ?= signoff
+LANES ?=
+
+# rtl list, shared with sign-off through design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INC = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+
+# content stamps
+# A stamp is rewritten only when its file's hash changes, so a stage reruns on a change of
+# content and never on a timestamp alone.
+STAMPS := build/flow/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/lanes.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# physical flow
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+SDC_FILES := constraints/prd_flow.sdc constraints/prd_common.sdc
+
+.PHONY: synth floorplan pdn place cts route finish flow
+synth: $(FLOW)/prd_synth.v
+floorplan: $(FLOW)/floorplan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+finish: $(FLOW)/final.gds
+flow: finish
+
+$(FLOW)/prd_synth.v: $(call stamp,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/prd.abc) $(STAMPS)/lanes.txt
+	@mkdir -p $(LOGS)
+	PRD_RTL="$(RTL_FILES)" PRD_INC="$(RTL_INC)" LANES=$(LANES) $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 \
+	    || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(FLOW)/reports/synth_cells.txt
+
+$(FLOW)/floorplan.odb: $(call stamp,$(FLOW)/prd_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(FLOW)/reports/floorplan.txt
+
+$(FLOW)/pdn.odb: $(call stamp,$(FLOW)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+$(FLOW)/place.odb: $(call stamp,$(FLOW)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	@cat $(FLOW)/reports/place_summary.txt
+
+$(FLOW)/cts.odb: $(call stamp,$(FLOW)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(FLOW)/reports/cts_summary.txt
+
+$(FLOW)/route.odb: $(call stamp,$(FLOW)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+
+$(FLOW)/final.gds: $(call stamp,$(FLOW)/route.odb flow/finish.tcl flow/def2gds.py $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+
+# static drop estimate for sizing the straps; sign-off judges the drop with the workload's activity
+.PHONY: ir
+ir: $(FLOW)/place.odb
+	$(OPENROAD) flow/ir.tcl > $(LOGS)/ir.log 2>&1 || { tail -20 $(LOGS)/ir.log; exit 1; }
+	@grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(LOGS)/ir.log
+
+# floorplan and scan checks
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(FLOW)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	    || { cat $(LOGS)/check_floorplan.log | grep -v INFO; exit 1; }
+	@grep -E "^(PASS|FAIL|CHECK)" $(LOGS)/check_floorplan.log
+
+check-floorplan-test: $(FLOW)/place.odb
+	if PRD_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_test.log 2>&1; then echo "the damaged floorplan passed"; exit 1; fi
+	for check in macro_orientation pin_sides keepouts scan_chains routing_layers; do \
+	    grep -q "^FAIL $$check " $(LOGS)/check_floorplan_test.log || { echo "damage to $$check not found"; exit 1; }; \
+	done
+	@grep "^FAIL" $(LOGS)/check_floorplan_test.log
+
+# scan shift simulation
+SCAN_DB ?=
+
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(FLOW)/place.odb
+	scripts/scan_shift $(SCAN_DB)
+
+scan-shift-test: $(FLOW)/place.odb
+	@mkdir -p build/scan
+	if scripts/scan_shift --damage tests/cases/scan_damage.tcl --work build/scan/damage $(SCAN_DB) \
+	    > build/scan/damage.log 2>&1; then echo "the damaged chains passed"; exit 1; fi
+	for failure in "shift 0 X on" "end 0 " "length 1 " "shift 2 .* inverted" "trace 3 " "shift 3 X on"; do \
+	    grep -q "^FAIL $$failure" build/scan/damage.log || { echo "damage not found: $$failure"; exit 1; }; \
+	done
+	@grep "^FAIL" build/scan/damage.log
+
+# sign-off
+.PHONY: early
+early: $(FLOW)/place.odb
+	$(SIGNOFF) run signoff/prd.toml --early $(FLOW)/place.odb
+
+# continuous integration, through global placement
+.PHONY: ci-flow
+ci-flow: place check-floorplan check-floorplan-test early
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)

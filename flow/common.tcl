@@ -1,0 +1,103 @@
+file mkdir $report_dir
+set_thread_count $thread_count
+
+proc read_views {} {
+    global tech_lef cell_lef sram_lef corner_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs { read_liberty -corner $corner $lib }
+    }
+}
+
+proc set_parasitics_model {} {
+    global layer_rc via_resistance
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $via_resistance {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# an sdc query that matches nothing is an error here, where opensta only warns
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {uplevel #0 [list source $file]} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} { error $message }
+}
+
+proc check_constraints {stage} {
+    global report_dir
+    with_output_to_variable found { check_setup -verbose }
+    set stream [open $report_dir/${stage}_check_setup.txt w]
+    puts $stream $found
+    close $stream
+    if {[string trim $found] ne ""} { error "check_setup after $stage:\n$found" }
+}
+
+# a first synchronizer stage takes D from an asynchronous pin, a tie or a flop of the other clock
+proc first_stage {inst domain} {
+    global async_inputs
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $async_inputs} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { return 1 }
+        if {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]} { return 1 }
+    }
+    return 0
+}
+
+proc worst_slack {corner side} {
+    format %.3f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]
+}
+
+proc total_slack {corner side} {
+    format %.3f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e9}]
+}
+
+proc report_stage {stage} {
+    global report_dir
+    set file $report_dir/${stage}_timing.txt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $file
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $file
+    report_checks -path_delay min -scenes slow -group_path_count 5 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    set stream [open $report_dir/${stage}_summary.txt w]
+    puts $stream "setup_wns_slow_ns [worst_slack slow max]"
+    puts $stream "setup_tns_slow_ns [total_slack slow max]"
+    puts $stream "hold_wns_fast_ns [worst_slack fast min]"
+    puts $stream "hold_tns_fast_ns [total_slack fast min]"
+    puts $stream "hold_wns_slow_ns [worst_slack slow min]"
+    puts $stream "instances [llength [[ord::get_db_block] getInsts]]"
+    close $stream
+    puts "$stage: setup [worst_slack slow max] ns (slow), hold [worst_slack fast min] ns (fast), [worst_slack slow min] ns (slow)"
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+}

@@ -1,0 +1,45 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+read_views
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitics_model
+set_dont_use $dont_use_cells
+
+# global route
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# hold again on the routed wires; setup is left to the extracted view, which reads better
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+repair_antennas $antenna_cell -iterations $antenna_iterations
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $report_dir/route_check.rpt
+global_connect
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/route_antenna.rpt
+set violations [drt::detailed_route_num_drvs]
+set antennas [ant::antenna_violation_count]
+if {$violations || $antennas} {
+    write_db $build_dir/route_failed.odb
+    error "after detailed route: $violations DRC violations, $antennas antenna violations"
+}
+
+estimate_parasitics -global_routing
+report_stage route
+save_stage route

@@ -1,0 +1,125 @@
+set top prd
+set build_dir [expr {[info exists ::env(PRD_BUILD)] ? $::env(PRD_BUILD) : "build/flow"}]
+set report_dir $build_dir/reports
+
+# kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set sram_gds $kit_dir/sg13g2_sram/gds/$sram_master.gds
+set corner_libs [dict create \
+    slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+# the kit's own exclusions; the clock gate is only instantiated by the rtl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# synthesis
+set abc_script flow/prd.abc
+set abc_period_ps 8510
+set abc_driver sg13g2_buf_4
+set abc_load_ff 20
+
+# constraints
+set flow_sdc constraints/prd_flow.sdc
+set thread_count 8
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set tracks {
+    Metal1 0.0 0.48 0.0 0.42
+    Metal2 0.0 0.48 0.0 0.42
+    Metal3 0.0 0.48 0.0 0.42
+    Metal4 0.0 0.48 0.0 0.42
+    Metal5 0.0 0.48 0.0 0.42
+    TopMetal1 1.64 2.28 1.64 2.28
+    TopMetal2 2.0 4.0 2.0 4.0
+}
+set core_size {}
+set target_utilization 0.53
+set aspect_ratio 1.6
+# scan is already in the area when the core is sized; the tree and repair buffers are not
+set growth_after_scan 1.15
+set core_margin 7.56
+set macro_gap 60.0
+set corridor_min 60.0
+set channel_a_share 0.42
+set channel_min 100.0
+set east_column_min 200.0
+set halo_pin_side 20.0
+set halo_other 10.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch_tracks 2
+set track_pitch_horizontal 0.42
+set track_pitch_vertical 0.48
+set pin_length 1.0
+set pin_width 0.3
+set pin_groups {
+    west channel_a {smp_tdata smp_tvalid smp_tready fft_out_tdata fft_out_tuser fft_out_tlast fft_out_tvalid fft_out_tready}
+    west channel_b {fft_in_tdata fft_in_tuser fft_in_tlast fft_in_tvalid fft_in_tready}
+    west corridor {pt_in_data pt_in_valid}
+    east corridor {pt_out_data pt_out_valid}
+    east south_band {res_tdata res_tlast res_tvalid res_tready}
+    north gap {core_clk}
+    north east_column {core_rst_n apb_clk apb_rst_n scan_en test_mode scan_in scan_out
+                       apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+}
+set macro_rows {
+    south {u_hist0 MX u_hist1 MX}
+    middle {u_hist2 R0 u_ref MX}
+    north {u_bin0 R0 u_bin1 R0}
+}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_spacing 2.0
+set strap_pitch 75.6
+set sram_strap_layer Metal5
+set sram_strap_width 4.0
+set sram_strap_pitch 25.0
+set sram_strap_offset 8.0
+
+# placement
+set lane_pattern {u_engine.u_lane_array.*}
+set lane_max_density 0.55
+set place_density 0.55
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+# wire and via rc as fitted in the kit's flow configuration
+set layer_rc {
+    Metal1 8.54576e-03 1e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set scan_chains {0 apb_clk 1 core_clk 2 core_clk 3 core_clk}
+set async_inputs {core_rst_n apb_rst_n}
+set scan_band 40.0
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
