@@ -129,3 +129,13 @@ ci-flow: place check-floorplan check-floorplan-test early
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+
+# test command of CI and the README
+.PHONY: ci cases-check rtl-signoff
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+rtl-signoff:
+	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
+
+ci: cases-check rtl-signoff xcheck ci-flow scan-shift scan-shift-test
