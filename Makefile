@@ -139,3 +139,14 @@ rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
 ci: cases-check rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+
+# layout picture for the README, from the newest routed or placed database
+.PHONY: picture
+picture:
+	@mkdir -p build/picture
+	db=$$(ls -t $(FLOW)/final.odb $(FLOW)/route.odb $(FLOW)/cts.odb $(FLOW)/place.odb 2>/dev/null | head -1); \
+	echo "read_db $$db" > build/picture/def.tcl; \
+	echo "write_def build/picture/layout.def" >> build/picture/def.tcl; \
+	$(OPENROAD) build/picture/def.tcl > build/picture/def.log 2>&1; \
+	$(PYTHON_EXE) flow/picture.py build/picture/layout.def runs/layout.png; \
+	echo "runs/layout.png from $$db"
