@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_lanes`
+     - 46c8923
+     - synthesis at 6, 8 and 10 lanes
+     -
+     -
+     -
+     -
+     -
+     - see record
+   * - :doc:`r02_first_pass`
+     - 0f7c8da
+     - placement
+     - -1.406
+     - -17.98
+     - -0.280
+     -
+     -
+     - 994,246
+   * - :doc:`r02_first_pass`
+     - flow in progress after 0f7c8da
+     - clock tree
+     - +0.038
+     - 0.00
+     - +0.047
+     -
+     -
+     - see record
+   * - :doc:`r02_first_pass`
+     - flow in progress after 0f7c8da
+     - global route
+     - -1.637
+     -
+     - +0.050
+     - 0
+     -
+     -
+   * - :doc:`r02_first_pass`
+     - flow in progress after 0f7c8da
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 router markers, 12 antenna nets
+     -
