@@ -33,7 +33,7 @@ Open:
 * The mutant bar (25 of 30 against 26). The five survivors change nothing at the ports or need 2^26 samples; they stand in `signoff/pending` with that reason.
 * Placement timing misses the 5% target (-1.406 ns against -0.43 ns). The paths are `fft_out_tready` into the product FIFO count and the macro data inputs before repair ([runs/r02_first_pass.rst](runs/r02_first_pass.rst)). The first is to be removed in the RTL by registering the ready input behind a two-entry output skid buffer.
 * The first pass reached detailed routing; fill, GDS and the whole `signoff` run on the routed database have not been run yet. Timing with extracted parasitics, IR drop, DRC and LVS are therefore not measured.
-* The outline is still derived from the synthesized area by the floorplan script; it is proposed at RTL freeze from the routed area.
+* Proposed RTL freeze: commit 61f9476, the last change to `rtl/`, with the die of 2,499.6 x 1,568.7 um (3.92 mm2, core 2,484.0 x 1,553.6 um at 52.9% after the clock tree) that follows from R02's measured area ([doc/plan.rst](doc/plan.rst), Area and outline). The outline joins the locked limits only once it is frozen, so the floorplan script still derives it from the synthesized area.
 
 ## Building and testing
 
