@@ -30,7 +30,33 @@ modes = ["func"]
 reason = "each reset pin is asynchronous and enters the two-stage synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both reset synchronizers released, so the reset pins reach no register in shift"
+scheme = "synchroniser"
+from = ["u_cdc.ack", "u_cdc.req"]
+reason = "the four-phase request and acknowledge of the register bridge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.apb_up", "u_cdc.core_up"]
+reason = "each side's out-of-reset state, synchronized into the other side of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_write", "bridge_addr", "bridge_wdata"]
+to = ["req_write", "req_addr", "ref_wdata"]
+reason = "request held by the APB side while req is high; the core takes it only after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_rdata", "u_cdc.resp_err_held"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "response held by the core side while ack is high; the APB side takes it only after the synchronized ack rises"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[51]", "res_tdata[58]"]
+reason = "no record type uses bits 51 and 58, which the interface defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "smp_tdata[12]", "smp_tdata[13]", "smp_tdata[14]", "smp_tdata[15]", "smp_tdata[28]", "smp_tdata[29]", "smp_tdata[30]", "smp_tdata[31]"]
+reason = "the interface ignores the byte offset of APB addresses and the bits of a sample beat beyond the 12-bit I and Q fields"
