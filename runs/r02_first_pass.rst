@@ -23,9 +23,45 @@ This misses the placement target of -0.43 ns (5% of the period). Both groups are
 Routing
 =======
 
-Global routing finished without overflow (22.8% of the routing resources used), at -1.637 ns of estimated setup slack and +0.050 ns hold. Detailed routing ended with no router markers and 12 nets over the antenna ratio, which stopped the routing script. A further round of antenna repair and detailed routing was run on that database.
+Global routing finished without overflow (22.8% of the routing resources used), at -1.637 ns of estimated setup slack and +0.050 ns hold. Detailed routing ended with no router markers and 12 nets over the antenna ratio, which stopped the routing script. Two more rounds of antenna repair and detailed routing, run on that database, ended clean::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    after 0 drc 0 rounds 2
+
+Each round reran the router over the whole block and took about half an hour on eight threads, so the repair belongs in the routing script ahead of the first detailed route.
+
+Sign-off on the placed database
+===============================
+
+These ``signoff`` checks were run on the placed database of 0f7c8da, with scan stitched, through a copy of the configuration that points ``files.odb`` at it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Note
+   * - size
+     - pass
+     - 120,960 cells with buffers, within 1.5 times the 62,000 limit without them
+   * - structure
+     - pass
+     - two constant record bits and ten ignored input bits listed with reasons
+   * - crossings
+     - pass
+     - bridge synchronizers, held request and response, reset synchronizers
+   * - equiv, rtl
+     - pass
+     - functional mode only (scan_en and test_mode at 0); scan_out not compared
+   * - gatesim
+     - pass
+     - 24 items: every bench run on the synthesized and the placed netlist
+   * - placement, macros, grid
+     - pass
+     - die 3.92 mm2, core 3.86 mm2, 1,049,100 um2 of cells
 
 Not done in this pass
 =====================
 
-Sign-off on the routed database, and an RTL fix that registers ``fft_out_tready`` behind a two-entry output skid buffer, which would remove the first path group at its cause.
+The whole sign-off on the routed database, and an RTL fix that registers ``fft_out_tready`` behind a two-entry output skid buffer, which would remove the first path group at its cause.
