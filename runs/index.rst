@@ -54,10 +54,10 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      -
    * - :doc:`r02_first_pass`
      - flow in progress after 0f7c8da
-     - detailed route
-     -
-     -
-     -
+     - routed, sign-off timing on extracted parasitics
+     - -0.727
+     - -14.68
+     - -0.013
      - 0
-     - 0 router markers, 12 antenna nets
-     -
+     - 0 router markers, 0 antenna nets after two repair rounds
+     - 1,157,360

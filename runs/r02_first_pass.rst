@@ -61,7 +61,47 @@ These ``signoff`` checks were run on the placed database of 0f7c8da, with scan s
      - pass
      - die 3.92 mm2, core 3.86 mm2, 1,049,100 um2 of cells
 
+Sign-off on the routed database
+===============================
+
+``signoff`` was run on the routed database (``build/flow/final.odb`` and its GDS) in groups, each with its own output folder. Parasitics are extracted by ``signoff`` itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - placement, macros, grid
+     - pass
+     - die 2,499.6 x 1,568.7 um, 79,181 cells, 1,157,360 um2, 53.3% utilization
+   * - routing, antenna
+     - pass
+     - 0 router markers, 3.65 m of signal wire, 476,659 vias
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     -
+   * - slack
+     - fail
+     - setup -0.727 ns (func, slow), hold -0.013 ns (fast)
+   * - clocks
+     - fail
+     - clock pin slew 280.8 ps at typical on 6 pins
+   * - electrical
+     - fail
+     - 1,569 slew, 31 capacitance, 1 fanout violations at the slow corner
+
+The setup misses all start at the second stage of the core reset synchronizer::
+
+     3   99.2090    0.6318    0.7566    3.7553 ^ u_core_reset.stage2$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    20  402.6921    0.5291    0.6111    4.5768 v place30366/X (sg13g2_buf_4)
+     5  160.6958    1.0171    1.0941    7.8349 ^ place28954/X (sg13g2_buf_1)
+                    1.0609    0.0293   10.6511 v u_front.u_fft_tx.g_product[15].u_cg.u_cell/GATE (sg13g2_slgcp_1)
+                                       -0.7267   slack (VIOLATED)
+
+The reset reaches about 7,000 registers and every clock-gate enable in one cycle, and repair left it on a tree of small buffers with 1 ns slews, behind a clock insertion of 3 ns. The slew violations sit almost all on the ``test_mode`` net to the clock gates' test enables: the flow's constraints hold ``test_mode`` at 0, so repair never buffered that net. The next pass registers the reset again at each unit (a short tree of reset flip-flops), times ``test_mode`` as a static input in the flow instead of holding it by case analysis, and puts the product FIFO's ready input behind a registered skid buffer.
+
 Not done in this pass
 =====================
 
-The whole sign-off on the routed database, and an RTL fix that registers ``fft_out_tready`` behind a two-entry output skid buffer, which would remove the first path group at its cause.
+A single ``make signoff`` from a clean checkout (the checks above ran in groups on the flow's own build), DRC, LVS, power and IR drop where their runs had not ended when this record was written, and the RTL and flow fixes named above.
