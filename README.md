@@ -6,19 +6,20 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column: the CI run of commit 0f7c8da from a clean clone (bench, coverage and mutants under `signoff`), and the flow run R02 (placement from commit 0f7c8da, as CI rebuilds it). Nothing below is signed off: no `signoff` run has yet read a routed database.
+Figures come from the runs named in the last column: the CI run of commit 0f7c8da from a clean clone (bench, coverage and mutants under `signoff`), and the flow run R02 (placement from commit 0f7c8da, as CI rebuilds it). Nothing below is signed off. The routed figures come from `signoff` runs by check group on the flow's own build of R02, not from one `make signoff` of a clean checkout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | placement -1.406 ns WNS (ideal clocks), clock tree +0.038 ns, global route -1.637 ns (estimated wires) | R02 |
-| Hold | 50 ps uncertainty, slow and fast corners | clock tree +0.047 ns (fast), global route +0.050 ns | R02 |
+| core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | routed, extracted: -0.727 ns WNS, 97 endpoints (placement -1.406 ns with ideal clocks) | R02, `signoff` slack |
+| Hold | 50 ps uncertainty, slow and fast corners | routed, extracted: -0.013 ns at the fast corner, 3 endpoints | R02, `signoff` slack |
 | Longest pass | 1,520 cycles | 1,515 | bench workload, LANES = 6, CI of 0f7c8da |
 | Offset search | 58,750 cycles (500 us) | 33,173 (282 us) | bench workload, CI of 0f7c8da |
 | Cells | about 31,000 planned, 62,000 ceiling | 58,534 logic cells and 62,427 buffers after synthesis | R01, R02 |
 | Macro area | at least 900,600 um2 | 900,614 um2 | R02 |
-| Utilization | 53% | 49.1% at placement, before the tree and repair | R02 |
-| Aspect ratio | about 1.6:1 | 2,484 x 1,554 um, 1.60 | R02 |
-| Routing | no overflow, no DRC marker | global route 0 overflow; detailed route 0 router markers, 12 antenna nets left | R02 |
+| Utilization | 53% | 53.3% routed (49.1% at placement) | R02, `signoff` placement |
+| Aspect ratio | about 1.6:1 | die 2,499.6 x 1,568.7 um, 1.59 | R02 |
+| Routing | no overflow, no router marker, no antenna violation | 0 overflow, 0 markers, 0 antenna nets | R02, `signoff` routing and antenna |
+| Clock slew, electrical | 150 ps at typical; Liberty and SDC limits | 280.8 ps on 6 clock pins; 1,569 slew, 31 capacitance, 1 fanout violations | R02, `signoff` clocks and electrical |
 | Static IR drop | 2% per rail | not measured yet | |
 | DRC, LVS | clean | not run yet | |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | CI of 0f7c8da |
@@ -32,7 +33,8 @@ Open:
 
 * The mutant bar (25 of 30 against 26). The five survivors change nothing at the ports or need 2^26 samples; they stand in `signoff/pending` with that reason.
 * Placement timing misses the 5% target (-1.406 ns against -0.43 ns). The paths are `fft_out_tready` into the product FIFO count and the macro data inputs before repair ([runs/r02_first_pass.rst](runs/r02_first_pass.rst)). The first is to be removed in the RTL by registering the ready input behind a two-entry output skid buffer.
-* The first pass reached detailed routing; fill, GDS and the whole `signoff` run on the routed database have not been run yet. Timing with extracted parasitics, IR drop, DRC and LVS are therefore not measured.
+* The first routed database (R02) misses setup by 0.727 ns and hold by 0.013 ns, and fails clock slew and the electrical limits; the causes are in [runs/r02_first_pass.rst](runs/r02_first_pass.rst) and each miss stands in `signoff/pending`. Routing, antennas, placement, macros and the grid pass, as do equivalence, RTL matching, gate-level simulation, structure and crossings on the placed database.
+* No single `make signoff` of a clean checkout has been run; the routed checks ran by group on the flow's build.
 * Proposed RTL freeze: commit 61f9476, the last change to `rtl/`, with the die of 2,499.6 x 1,568.7 um (3.92 mm2, core 2,484.0 x 1,553.6 um at 52.9% after the clock tree) that follows from R02's measured area ([doc/plan.rst](doc/plan.rst), Area and outline). The outline joins the locked limits only once it is frozen, so the floorplan script still derives it from the synthesized area.
 
 ## Building and testing
