@@ -90,6 +90,9 @@ Sign-off on the routed database
    * - electrical
      - fail
      - 1,569 slew, 31 capacitance, 1 fanout violations at the slow corner
+   * - power, ir
+     - pass
+     - 28.8 mW at the typical corner on the workload run (clock 11.2 mW, macros 2.4 mW); static drop 0.098% (1.17 mV), fed at the 99 TopMetal1 pins of each rail
 
 The setup misses all start at the second stage of the core reset synchronizer::
 

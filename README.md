@@ -20,7 +20,7 @@ Figures come from the runs named in the last column: the CI run of commit 0f7c8d
 | Aspect ratio | about 1.6:1 | die 2,499.6 x 1,568.7 um, 1.59 | R02 |
 | Routing | no overflow, no router marker, no antenna violation | 0 overflow, 0 markers, 0 antenna nets | R02, `signoff` routing and antenna |
 | Clock slew, electrical | 150 ps at typical; Liberty and SDC limits | 280.8 ps on 6 clock pins; 1,569 slew, 31 capacitance, 1 fanout violations | R02, `signoff` clocks and electrical |
-| Static IR drop | 2% per rail | not measured yet | |
+| Static IR drop | 2% per rail | 0.098% (1.17 mV) at 28.8 mW, typical corner, workload activity | R02, `signoff` power and ir |
 | DRC, LVS | clean | not run yet | |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | CI of 0f7c8da |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), control 19 of 20 (95%) | CI of 0f7c8da, open item |
