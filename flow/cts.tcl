@@ -9,10 +9,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
 # the kit's fanout limit of 8 binds the tree as well
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets
 detailed_placement
 
 # port budgets now count from the mean arrival of the built tree

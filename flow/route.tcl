@@ -9,9 +9,11 @@ set_parasitics_model
 set_dont_use $dont_use_cells
 
 # global route
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Metal2 carries the macro and cell pins, so it keeps the most room
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -25,13 +27,25 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 report_stage global_route
 
-repair_antennas $antenna_cell -iterations $antenna_iterations
+set diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+repair_antennas $diode -iterations 5 -ratio_margin 20
 filler_placement $fill_cells
 check_placement -verbose -report_file_name $report_dir/route_check.rpt
 global_connect
 
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# antennas that the routed wires still break: diodes, then the router again, with the fill
+# taken out meanwhile because the diodes need its sites
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas $diode
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/route_antenna.rpt
 set violations [drt::detailed_route_num_drvs]
 set antennas [ant::antenna_violation_count]
