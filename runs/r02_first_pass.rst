@@ -2,7 +2,7 @@
 R02: first pass of the full design
 ==================================
 
-The first pass took the full RTL at six lanes through synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed routing. Placement is from commit 0f7c8da, which CI rebuilds exactly (the same figures came out of a clean clone). The later stages ran on the flow scripts as they stood after that commit.
+The first pass took the full RTL at six lanes through synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed routing. Placement is from commit 0f7c8da, which CI rebuilds exactly (the same figures came out of a clean clone). The clock tree, routing and finishing stages ran on the scripts that the following commits hold, with the two antenna rounds first run by hand and then written into ``flow/route.tcl``.
 
 Synthesis gave 58,534 logic cells and 62,427 buffers (120,963 cells), 6,784 scan flip-flops after the 16-entry product FIFO, and 994,246 um2 of cells after placement. The core came out at 2,484 x 1,554 um, 49.1% utilized at placement against the 53% target, which leaves room for the tree and repair buffers.
 
