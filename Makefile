@@ -122,6 +122,21 @@ scan-shift-test: $(FLOW)/place.odb
 early: $(FLOW)/place.odb
 	$(SIGNOFF) run signoff/prd.toml --early $(FLOW)/place.odb
 
+# full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
+# targets on the placed database, scan shift through every chain of the newest database, the
+# four-state check), then every check of signoff in both modes, recorded in runs/signoff.csv.
+# Every part runs even when an earlier one fails; the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
 # continuous integration, through global placement
 .PHONY: ci-flow
 ci-flow: place check-floorplan check-floorplan-test early

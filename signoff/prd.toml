@@ -1,5 +1,7 @@
 include = "signoff/prd.limits.toml"
 design = "design.json"
+# a full-size block: every tool gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/flow/prd_synth.v"
