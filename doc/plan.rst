@@ -319,7 +319,7 @@ The FFT engine pauses at most 32 cycles inside a frame and ``res_tready`` is low
 Resets
 ======
 
-Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
+Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. The synchronized core reset is registered once more for each unit, so that no reset net spans the die, and the core domain therefore enters and leaves reset on the third ``core_clk`` edge after ``core_rst_n`` changes. Port outputs registered in the core domain follow on the fourth edge, and the testbench allows five. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
 
 * A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side address at once with ``apb_pslverr``. After it, the flush of the FFT link follows, and the reference memory contents are kept.
 * A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.

@@ -15,6 +15,10 @@ if {$::env(LANES) ne ""} { lappend slang_options -G LANES=$::env(LANES) }
 read_slang {*}$slang_options {*}$::env(PRD_RTL)
 hierarchy -check -top $top
 
+# the per-unit reset flops hold equal values, and merging them would undo the reset tree
+yosys proc
+setattr -set keep 1 w:core_reset_unit %ci1 c:* %i
+
 # generic synthesis, flat
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check
