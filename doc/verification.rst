@@ -46,3 +46,10 @@ The cases use signals of the standards' structure built from the project's own s
 * Channel: lead-in noise, integer and fractional carrier offset, white noise, and in ``atsc_offset`` a second path 12 samples later, which moves the detected timing by 9 samples.
 
 Every case runs at least 2,048 samples past the last sample that it needs. In CONT mode the preambles are 8,000 samples apart, and the generator checks that the model re-arms detection before the next preamble begins and that the metric stays below THRESH until then. ``python3 model/gen_cases.py`` rewrites every case, and ``--check`` compares a fresh copy with ``tests/cases/``.
+
+Directed checks
+===============
+
+Besides the comparison with the model, the testbench counts the beats of every FFT output frame at the port and requires the length given for its ``fft_out_tuser`` in the FFT link table of the specification, up to and including ``fft_out_tlast``. In run ``core_reset`` the flush beat that follows a core reset is held with ``fft_out_tready`` low until a 32-cycle gap in the bins that the FFT engine still owes has held the stall for two cycles, and is then accepted inside the gap. The output stage is outside the stall, so the beat must move exactly once, and the run fails if no beat moved while the gap lasted. The result term of the stall is not checked this way, because the sequencer produces every record between frames and no run can offer a beat while a record waits.
+
+Run ``core_reset`` also drives ``core_rst_n`` low for a single ``core_clk`` edge while a THRESH read or a REF_DATA_HI write waits in the bridge, at several positions within the access, and once for two edges. The access must end within 64 ``apb_clk`` cycles of the pulse, and with ``apb_pslverr`` unless the core had already performed it, which a read shows by returning the THRESH value written before the reset and a write by its word in the reference memory. The next core-side access must then complete, and the flush must follow.
