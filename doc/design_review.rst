@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through it. A second review of the plan added four cases (R2-1 to R2-4). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``tb/prd_tb.sv``); their current status is in the README.
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through it. A second review of the plan added six cases (R2-1 to R2-6). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``tb/prd_tb.sv``); their current status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,16 @@ The plan was reviewed before design work from the requirements and the plan alon
      - serious
      - FFT transmit rotates every sample by the measured fractional offset before the forward transform.
      - atsc_offset (fraction 0.49)
+   * - R2-5
+     - A core reset over a single core_clk edge could pass between two apb_clk edges unseen, so a waiting bridge access would never end.
+     - serious
+     - Already handled: the core side keeps its out-of-reset state low for four cycles after any reset, longer than an apb_clk period, and the APB side ends the access with ``apb_pslverr`` or with the answer the core had already given.
+     - core_reset (one-edge and two-edge pulses during a waiting access)
+   * - R2-6
+     - A stall that froze FFT transmit with ``fft_out_tvalid`` high would let the engine take the same beat in every stalled cycle.
+     - serious
+     - Already handled: the FFT output stage is outside the stall and retires each beat on ``fft_out_tready`` alone.
+     - core_reset (flush beat held and then taken during a stall of the FFT term) and the frame-length monitor in every run. The result term cannot meet an offered beat, because every record is issued before the next frame starts.
 
 Points not changed
 ==================

@@ -251,7 +251,7 @@ Where requests meet
    * - fft_out_tready held low past the history deadline
      - ERROR record 2, OVERRUN set, the frame is finished with zero beats, acquisition aborted
    * - Core reset during a bridge transfer
-     - the APB access ends with ``apb_pslverr``; a write that the core had already performed stays performed
+     - the APB access ends with ``apb_pslverr``, unless the core had already answered it, in which case it ends with that answer. A write that the core had performed stays performed
    * - APB reset during a bridge transfer
      - the APB access is abandoned; the core completes or ignores it, and the next access after the reset works normally
    * - Core reset while the FFT engine owes bins

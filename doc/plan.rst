@@ -321,7 +321,7 @@ Resets
 
 Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. The synchronized core reset is registered once more for each unit, so that no reset net spans the die, and the core domain therefore enters and leaves reset on the third ``core_clk`` edge after ``core_rst_n`` changes. Port outputs registered in the core domain follow on the fourth edge, and the testbench allows five. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
 
-* A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side address at once with ``apb_pslverr``. After it, the flush of the FFT link follows, and the reference memory contents are kept.
+* A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side address at once with ``apb_pslverr``. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
 * A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.
 * The pass-through stages have no reset and keep their two cycles of latency through either reset.
 
