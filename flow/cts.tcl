@@ -12,6 +12,47 @@ set_dont_use $dont_use_cells
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
+
+# The builder can leave a small gated branch on one buffer over the fanout limit. Such a net's
+# loads are split by x into equal groups, each behind its own buffer at the group's centroid.
+set fanout_limit 8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+
+    set name [$net getName]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -real -index 0 $loads]
+    puts "clock net $name: [llength $loads] loads split into $groups groups"
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set wanted {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $members {
+            lassign $load x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend wanted $pin
+        }
+        set pins {}
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_full_name $pin] in $wanted} { lappend pins $pin }
+        }
+        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $pins -location $location \
+            -buffer_name ${name}_split$group -net_name ${name}_split$group
+    }
+}
 detailed_placement
 
 # port budgets now count from the mean arrival of the built tree

@@ -14,7 +14,7 @@ source flow/scan.tcl
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 global_connect
 
 detailed_placement

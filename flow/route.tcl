@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 
 # hold again on the routed wires; setup is left to the extracted view, which reads better
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

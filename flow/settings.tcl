@@ -115,8 +115,8 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set setup_margin 0.05
-set hold_margin 0.05
+set setup_margin 0.15
+set hold_margin 0.1
 
 # routing
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
