@@ -43,7 +43,9 @@ set tracks {
     TopMetal1 1.64 2.28 1.64 2.28
     TopMetal2 2.0 4.0 2.0 4.0
 }
-set core_size {}
+# the outline proposed for RTL freeze from the first pass's area (die 2,499.6 x 1,568.7 um); empty
+# derives the core from the mapped area at the target utilization
+set core_size {2484.48 1553.58}
 set target_utilization 0.53
 set aspect_ratio 1.6
 # scan is already in the area when the core is sized; the tree and repair buffers are not
