@@ -62,6 +62,28 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair can string dozens of small buffers in series on one net and then give up on
+# that endpoint (-0.77 ns in one run). Every rebuffer next to another is removed, and sizing
+# alone recovers the paths.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set neighbour 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
+    }
+    if {$neighbour} { lappend chained [$inst getName] }
+}
+puts "chained rebuffers removed: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.rpt
 global_connect
