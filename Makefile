@@ -43,13 +43,14 @@ LOGS := $(FLOW)/logs
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC_FILES := constraints/prd_flow.sdc constraints/prd_common.sdc
 
-.PHONY: synth floorplan pdn place cts route finish flow
+.PHONY: synth floorplan pdn place cts route eco finish flow
 synth: $(FLOW)/prd_synth.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 finish: $(FLOW)/final.gds
 flow: finish
 
@@ -77,7 +78,13 @@ $(FLOW)/cts.odb: $(call stamp,$(FLOW)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SD
 $(FLOW)/route.odb: $(call stamp,$(FLOW)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES))
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 
-$(FLOW)/final.gds: $(call stamp,$(FLOW)/route.odb flow/finish.tcl flow/def2gds.py $(FLOW_COMMON) $(SDC_FILES))
+# repairs on the extracted wires of the routed database, then the touched nets routed again
+$(FLOW)/eco.odb: $(call stamp,$(FLOW)/route.odb flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(OPENROAD) flow/eco_extract.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@cat $(FLOW)/reports/eco_before_summary.txt $(FLOW)/reports/eco_summary.txt
+
+$(FLOW)/final.gds: $(call stamp,$(FLOW)/eco.odb flow/finish.tcl flow/def2gds.py $(FLOW_COMMON) $(SDC_FILES))
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 
 # static drop estimate for sizing the straps; sign-off judges the drop with the workload's activity

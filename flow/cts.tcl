@@ -60,6 +60,43 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
 
+# A few registers hang far from their tree buffer, alone or in small groups, with clock slews
+# near 0.3 ns at the slow corner. Each such group gets a buffer of its own at its centroid.
+set slew_limit 0.18
+set group_size [expr {150 * $dbu}]
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set count 0
+dict for {name pins} $slow_sinks {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set groups [dict create]
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        dict lappend groups "[expr {int($x / $group_size)}] [expr {int($y / $group_size)}]" [list $x $y $pin]
+    }
+    dict for {key members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads {}
+        foreach member $members {
+            lassign $member x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend loads $pin
+        }
+        set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location $location \
+            -buffer_name clkfar_$count -net_name clkfar_$count
+        incr count
+    }
+}
+puts "far clock sinks: $count buffers"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 

@@ -1,0 +1,78 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+read_views
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitics_model
+set_dont_use $dont_use_cells
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+report_stage eco_before
+
+# repairs on the extracted wires
+# Only new and resized cells may move: the others are locked around the legalization.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+set locked {}
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        dict set kept $name 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells new or resized"
+
+# the wires of every net on a new or resized cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# detailed route of the touched nets, antennas, fill
+set diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas $diode
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_antennas -report_file $report_dir/eco_antenna.rpt
+set violations [drt::detailed_route_num_drvs]
+set antennas [ant::antenna_violation_count]
+if {$violations || $antennas} {
+    write_db $build_dir/eco_failed.odb
+    error "after the eco route: $violations DRC violations, $antennas antenna violations"
+}
+
+estimate_parasitics -global_routing
+report_stage eco
+save_stage eco
