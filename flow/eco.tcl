@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+# A removed buffer or a swapped pin would leave old wires on cells that count as unchanged, so
+# neither move is allowed. Sign-off's slow corner adds 12% to the extracted capacitance, which
+# the setup margin allows for.
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 0.08
 set locked {}
 set kept [dict create]
 foreach inst [$block getInsts] {
