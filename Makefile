@@ -172,3 +172,12 @@ picture:
 	$(OPENROAD) build/picture/def.tcl > build/picture/def.log 2>&1; \
 	$(PYTHON_EXE) flow/picture.py build/picture/layout.def runs/layout.png; \
 	echo "runs/layout.png from $$db"
+
+# routing density of the routed database in 20 um bins, against the Metal2 to Metal5 tracks
+.PHONY: congestion
+congestion:
+	@mkdir -p build/picture
+	echo "read_db $(FLOW)/final.odb" > build/picture/route_def.tcl; \
+	echo "write_def build/picture/route.def" >> build/picture/route_def.tcl; \
+	$(OPENROAD) build/picture/route_def.tcl > build/picture/route_def.log 2>&1; \
+	$(PYTHON_EXE) flow/congestion.py build/picture/route.def runs/congestion.png
