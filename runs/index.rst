@@ -61,3 +61,48 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - 0 router markers, 0 antenna nets after two repair rounds
      - 1,157,360
+   * - :doc:`r03_clean_signoff`
+     - 901e277
+     - ``make signoff`` from a clean clone, routed and signed-off figures
+     - -0.726
+     - -14.64
+     - -0.013
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,157,360
+   * - :doc:`r04_reset_tree_eco`
+     - 7708b0a
+     - placement
+     - -0.978
+     - -6.48
+     - -0.278
+     -
+     -
+     - see record
+   * - :doc:`r04_reset_tree_eco`
+     - 7708b0a
+     - clock tree
+     - +0.117
+     - 0.00
+     - +0.099
+     -
+     -
+     -
+   * - :doc:`r04_reset_tree_eco`
+     - 7708b0a
+     - global route
+     - -1.128
+     -
+     - +0.062
+     - 0
+     -
+     -
+   * - :doc:`r04_reset_tree_eco`
+     - 7708b0a
+     - ``make signoff`` after the ECO, sign-off timing on extracted parasitics
+     - -0.404
+     - -1.31
+     - met
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,170,930

@@ -1,6 +1,6 @@
-==========================================
+=======================================
 R03: make signoff from a clean checkout
-==========================================
+=======================================
 
 R03 ran ``make signoff SIGNOFF_JOBS=6`` in a fresh clone of commit 901e277, the RTL and flow of R02 with the ``signoff`` target added, on an empty build folder. Synthesis, placement and the clock tree gave exactly R02's figures (placement -1.406 ns, clock tree +0.038 ns setup and +0.047 ns hold), so the flow repeats at eight threads.
 
