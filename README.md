@@ -2,11 +2,11 @@
 
 `prd` finds the ATSC 3.0 bootstrap and the DVB-T2 P1 symbol in a stream of baseband samples, measures their timing and carrier offsets and decodes their signaling. It is one flat block in IHP SG13G2 with six 512x64 SRAMs, clocked at 117.5 MHz, placed between the shared FFT engine (west) and the equalizer (east). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and [doc/design_review.rst](doc/design_review.rst) keeps the review of the plan.
 
-![placed layout](runs/layout.png)
+![routed layout, standard cell density in 20 um bins and the six SRAMs](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R03 is `make signoff` from a clean clone of commit 901e277 (the RTL and flow of R02). R04 is `make signoff` of commit 7708b0a on an empty build folder, with the per-unit reset tree, the buffered `test_mode` net, the clock tree repairs and the ECO stage ([runs/r04_reset_tree_eco.rst](runs/r04_reset_tree_eco.rst)). Nothing below is signed off. R03 ended SIGNOFF OPEN. R04 ended SIGNOFF FAIL, because it was judged against R02's pending rows: two of them no longer had anything failing, and the new port skew miss had no row yet. The rows now carry R04's figures.
+Figures come from the runs named in the last column. R03 is `make signoff` from a clean clone of commit 901e277 (the RTL and flow of R02). R04 is `make signoff` of commit 7708b0a, on a build folder that started the session empty, with the per-unit reset tree, the buffered `test_mode` net, the clock tree repairs and the ECO stage ([runs/r04_reset_tree_eco.rst](runs/r04_reset_tree_eco.rst)). Nothing below is signed off. R03 ended SIGNOFF OPEN. R04 ended SIGNOFF FAIL, because it was judged against R02's pending rows: two of them no longer had anything failing, and the new port skew miss had no row yet. The rows now carry R04's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -16,7 +16,7 @@ Figures come from the runs named in the last column. R03 is `make signoff` from 
 | Offset search | 58,750 cycles (500 us) | 33,173 (282 us) | bench workload |
 | Cells | about 31,000 planned, 62,000 ceiling | 58,631 logic cells and 62,456 buffers after synthesis | R04 |
 | Macro area | at least 900,600 um2 | 900,614 um2 | R04 |
-| Utilization | 53% | 50.8% at placement on the fixed outline; R03 routed 53.3% | R04 floorplan check, R03 `signoff` placement |
+| Utilization | 53% | 53.7% routed (50.8% at placement on the fixed outline); R03 53.3% | R04 `signoff` placement and floorplan check |
 | Aspect ratio | about 1.6:1 | die 2,499.6 x 1,568.7 um, 1.599 | R03, R04 |
 | Routing | no overflow, no router marker, no antenna violation | 0 overflow (23.3% of resources), 0 markers, 0 antenna nets | R04 flow, `signoff` routing and antenna |
 | Clock slew | 150 ps at typical | met (R03: 280.8 ps on 6 pins) | R04, `signoff` clocks |
