@@ -9,7 +9,7 @@ Placement and supply
 
 The block is a rectangle of about 1.6:1 with its pins on the west, north and east edges, as ``plan.rst`` places them. The FFT engine must sit to the west and the equalizer to the east, with the pass-through bus entering on the west edge and leaving on the east edge at the block's north corridor.
 
-The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), running north to south. The chip grid joins them from TopMetal2, which the block never uses, at every crossing. The block's own static IR drop is taken from its pins, so the chip grid must keep its drop to those pins within the chip's share of the 2% budget, because the two drops add. The first routed database drops 0.098% inside the block at 28.8 mW (typical corner, workload activity, run R02), which leaves about 1.9% to the chip grid.
+The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), running north to south. The chip grid joins them from TopMetal2, which the block never uses, at every crossing. The block's own static IR drop is taken from its pins, so the chip grid must keep its drop to those pins within the chip's share of the 2% budget, because the two drops add. The routed database of run R04 drops 0.14% inside the block on VDD and 0.12% on VSS at 28.8 mW (typical corner, workload activity), which leaves about 1.85% to the chip grid.
 
 Clocks and resets
 =================
