@@ -137,7 +137,7 @@ The verdict was::
 
     SIGNOFF FAIL prd (not signed off): 25 passed; failed: slack, clocks; open: mutants, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The run judged against the pending rows of R02. Its hold and clock slew rows had nothing left failing under them, which ``signoff`` counts as a failure, and the new port skew miss had no row. The rows were brought to R04's figures afterwards (commit dffdd12), so a rerun of the same database would read OPEN. The figures that ``--record`` wrote are in ``runs/signoff.csv``: setup -0.404 ns, hold +0.086 ns, 28.8 mW, 1,170,930 um2 of cells, 3.71 m of wire.
+The run judged against the pending rows of R02. Its hold and clock slew rows had nothing left failing under them, which ``signoff`` counts as a failure, and the new port skew miss had no row. The rows were brought to R04's figures afterwards (commit dffdd12), and the slack, clocks and electrical checks, run again on the same database with those rows, each read OPEN. The figures that ``--record`` wrote are in ``runs/signoff.csv``: setup -0.404 ns, hold +0.086 ns, 28.8 mW, 1,170,930 um2 of cells, 3.71 m of wire.
 
 The worst setup path at sign-off runs from the stall term into a clock-gate enable of the bin buffer::
 

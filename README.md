@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R03 is `make signoff` from a clean clone of commit 901e277 (the RTL and flow of R02). R04 is `make signoff` of commit 7708b0a, on a build folder that started the session empty, with the per-unit reset tree, the buffered `test_mode` net, the clock tree repairs and the ECO stage ([runs/r04_reset_tree_eco.rst](runs/r04_reset_tree_eco.rst)). Nothing below is signed off. R03 ended SIGNOFF OPEN. R04 ended SIGNOFF FAIL, because it was judged against R02's pending rows: two of them no longer had anything failing, and the new port skew miss had no row yet. The rows now carry R04's figures.
+Figures come from the runs named in the last column. R03 is `make signoff` from a clean clone of commit 901e277 (the RTL and flow of R02). R04 is `make signoff` of commit 7708b0a, on a build folder that started the session empty, with the per-unit reset tree, the buffered `test_mode` net, the clock tree repairs and the ECO stage ([runs/r04_reset_tree_eco.rst](runs/r04_reset_tree_eco.rst)). Nothing below is signed off. R03 ended SIGNOFF OPEN. R04 ended SIGNOFF FAIL, because it was judged against R02's pending rows: two of them no longer had anything failing, and the new port skew miss had no row yet. The rows now carry R04's figures, and the slack, clocks and electrical checks, run again on R04's database, each read OPEN.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
