@@ -13,15 +13,48 @@ proc read_views {} {
 }
 
 proc set_parasitics_model {} {
-    global layer_rc via_resistance
-    foreach {layer resistance capacitance} $layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    global layer_rc via_resistance rc_corner_scale
+    dict for {corner scale} $rc_corner_scale {
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via resistance} $via_resistance {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
+        set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
     }
+}
+
+# Sign-off extracts once with the kit's nominal rules and the technology LEF's cut resistance, and
+# rates the capacitance 12% higher at the slow corner and 12% lower at the fast one. The flow's
+# extractions do the same, so that its repairs see sign-off's wires.
+proc extract_corners {name} {
+    global via_resistance rc_corner_scale build_dir
     foreach {via resistance} $via_resistance {
-        set_layer_rc -via $via -resistance $resistance
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
     }
-    set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    set stream [open $build_dir/$name.spef]
+    set text [read $stream]
+    close $stream
+    dict for {corner scale} $rc_corner_scale {
+        set count [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]
+        if {$count != 1} { error "$name.spef: no capacitance unit of 1 PF in its header" }
+        set stream [open $build_dir/${name}_$corner.spef w]
+        puts -nonewline $stream $scaled
+        close $stream
+    }
+}
+
+proc read_corner_parasitics {name} {
+    global rc_corner_scale build_dir
+    foreach corner [dict keys $rc_corner_scale] {
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
+    }
 }
 
 # an sdc query that matches nothing is an error here, where opensta only warns
@@ -95,6 +128,32 @@ proc report_stage {stage} {
     puts $stream "instances [llength [[ord::get_db_block] getInsts]]"
     close $stream
     puts "$stage: setup [worst_slack slow max] ns (slow), hold [worst_slack fast min] ns (fast), [worst_slack slow min] ns (slow)"
+}
+
+# Setup repair can string dozens of small buffers in series on one net and then give up on
+# that endpoint (-0.77 ns in one run). Every rebuffer next to another is removed, and sizing
+# alone recovers the paths.
+proc repair_setup {} {
+    global setup_margin
+    repair_timing -setup -setup_margin $setup_margin
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set neighbour 0
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
+        }
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
+        }
+        if {$neighbour} { lappend chained [$inst getName] }
+    }
+    puts "chained rebuffers removed: [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering
+    }
 }
 
 proc save_stage {stage} {

@@ -19,6 +19,11 @@ global_connect
 
 detailed_placement
 optimize_mirroring
+
+# setup on the placed cells, so that the tree starts from a placement that meets its targets
+estimate_parasitics -placement
+repair_setup
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
 
 check_constraints place

@@ -28,7 +28,7 @@ set abc_load_ff 20
 
 # constraints
 set flow_sdc constraints/prd_flow.sdc
-set thread_count 8
+set thread_count [expr {[info exists ::env(PRD_THREADS)] ? $::env(PRD_THREADS) : 8}]
 
 # floorplan
 set site CoreSite
@@ -98,7 +98,10 @@ set lane_max_density 0.55
 set place_density 0.55
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-# wire and via rc as fitted in the kit's flow configuration
+# wire rc as fitted in the kit's flow configuration (nominal); sign-off extracts with the kit's
+# nominal rules and rates capacitance 12% higher at the slow corner and 12% lower at the fast one,
+# so the flow's estimates take the same factors per corner
+set rc_corner_scale {slow 1.12 fast 0.88}
 set layer_rc {
     Metal1 8.54576e-03 1e-10
     Metal2 2.53519e-03 1.69121e-04
@@ -106,7 +109,8 @@ set layer_rc {
     Metal4 6.31424e-04 1.66454e-04
     Metal5 6.84051e-04 8.57431e-05
 }
-set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+# via resistance in kohm per cut, as the technology LEF states it (sign-off takes the same)
+set via_resistance {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3}
 set scan_chains {0 apb_clk 1 core_clk 2 core_clk 3 core_clk}
 set async_inputs {core_rst_n apb_rst_n}
 set scan_band 40.0
