@@ -8,16 +8,157 @@ set_parasitics_model
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock gates at the leaf level
+# The builder balances everything below a clock gate against the free registers, so a gate whose
+# registers lie far apart gets its clock early and its enable loses the difference. Such a gate
+# is cloned, one gate for each group of its registers no wider than the reach, at the group's
+# centroid, and the clones share the enable and test enable nets.
+proc sink_groups {sinks reach} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || ($width <= $reach && $height <= $reach)} { return [list $sinks] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] [sink_groups [lrange $sorted $half end] $reach]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_reach [expr {round(100.0 * $dbu)}]
+set clones 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+    }
+    if {![llength $sinks]} continue
+    set index 0
+    foreach group [sink_groups $sinks $gate_reach] {
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+            foreach pin {CLK GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[$gclk getName]_leaf$index"]
+            $net setSigType [$gclk getSigType]
+            [$cell findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: $clones leaf clones"
+global_connect
+detailed_placement
+
+# the clones' enable and test enable nets are longer now
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 20
+detailed_placement
+
+# macros off the builder's tree
+# The builder puts the SRAMs on a macro tree of their own, balanced apart from the registers.
+# Their clock pins are taken off here and hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm A_CLK]
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
 # the kit's fanout limit of 8 binds the tree as well
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# Each SRAM's clock comes from a buffer of its own beside the nearest leaf buffer of free
+# registers, on the same feed, so the macro sits at the registers' level.
+proc free_leaf {inst gate_master} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        foreach bterm [$net getBTerms] { return 1 }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver getMaster] eq $gate_master} { return 0 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+}
+
+proc register_leaf {inst gate_master} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[$load findITerm CLK] eq "NULL" || [$load getMaster] eq $gate_master} { return 0 }
+    }
+    return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    set feed [[$inst findITerm A] getNet]
+    if {[llength [$feed getITerms]] > $cts_cluster_size} continue
+    if {![free_leaf $inst $gate_master] || ![register_leaf $inst $gate_master]} continue
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    lappend leaves [list $x $y $feed]
+}
+if {![llength $leaves]} { error "no leaf buffer of the free tree found for the SRAM clocks" }
+set count 0
+foreach entry $macro_clocks {
+    lassign $entry iterm name
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y feed
+        if {[llength [$feed getITerms]] > $cts_cluster_size} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $feed
+            set best_distance $distance
+            set best_x $leaf_x
+            set best_y $leaf_y
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkmacro_buf_$count]
+    set net [odb::dbNet_create $block clkmacro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($best_x)}] [expr {round($best_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName]/A_CLK: on [$best getName], [format %.0f [expr {$best_distance / $dbu}]] um away"
+    incr count
+}
+global_connect
 
 # The builder can leave a small gated branch on one buffer over the fanout limit. Such a net's
 # loads are split by x into equal groups, each behind its own buffer at the group's centroid.
 set fanout_limit 8
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads {}
@@ -62,11 +203,41 @@ estimate_parasitics -placement
 
 # A few registers hang far from their tree buffer, alone or in small groups, with clock slews
 # near 0.3 ns at the slow corner. Each such group gets a buffer of its own at its centroid.
+# Port registers are left as they are, since a buffer of their own would move them off the
+# mean arrival that the port budgets count from.
 set slew_limit 0.18
 set group_size [expr {150 * $dbu}]
+# registers within a few gates of a signal port, forward from inputs and back from outputs
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in [concat $async_inputs scan_en test_mode]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL" && [$inst getMaster] ne $gate_master} {
+                    dict set port_registers [$inst getName] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} { lappend next [$other getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+puts "port registers: [dict size $port_registers]"
 set slow_sinks [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set count 0
@@ -97,30 +268,8 @@ puts "far clock sinks: $count buffers"
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
-
-# Setup repair can string dozens of small buffers in series on one net and then give up on
-# that endpoint (-0.77 ns in one run). Every rebuffer next to another is removed, and sizing
-# alone recovers the paths.
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set neighbour 0
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
-    }
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set neighbour 1 }
-    }
-    if {$neighbour} { lappend chained [$inst getName] }
-}
-puts "chained rebuffers removed: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering
-}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.rpt
 global_connect
