@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_parasitics_model
 set_dont_use $dont_use_cells
-read_spef -corner slow $build_dir/route.spef
-read_spef -corner fast $build_dir/route.spef
+read_corner_parasitics route
 report_stage eco_before
 
 # repairs on the extracted wires
@@ -22,10 +21,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 # A removed buffer or a swapped pin would leave old wires on cells that count as unchanged, so
-# neither move is allowed. Sign-off's slow corner adds 12% to the extracted capacitance, which
-# the setup margin allows for.
-repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 0.08
+# neither move is allowed. The margins cover the wires that the eco route changes.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
 set locked {}
 set kept [dict create]
 foreach inst [$block getInsts] {

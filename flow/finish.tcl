@@ -17,10 +17,7 @@ exec $::env(PYTHON_EXE) flow/def2gds.py $build_dir/final.def $build_dir/final.gd
     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
     $tech_lef $cell_lef $sram_lef $cell_gds $sram_gds >@ stdout 2>@ stderr
 
-# timing on extracted wires, as a preview of sign-off's own extraction
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+# timing on extracted wires at sign-off's rc corners
+extract_corners final
+read_corner_parasitics final
 report_stage final
