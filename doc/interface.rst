@@ -54,7 +54,7 @@ Every port except the clocks and resets is registered at the block edge. Inputs 
      - in
      - 1
      - core_clk
-     -
+     - reaches only the two-entry output buffer, so a beat is loaded whatever its value in that cycle
    * - fft_in_tdata, fft_in_tuser, fft_in_tlast, fft_in_tvalid
      - in
      - 32, 5, 1, 1

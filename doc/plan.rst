@@ -359,7 +359,7 @@ Units
    * - ``prd``
      - top: port registers, reset synchronizers, stall, wiring
    * - ``prd_front``
-     - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, 16-entry product FIFO), ``prd_sincos``
+     - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, 16-entry product FIFO, two-entry output buffer), ``prd_sincos``
    * - ``prd_engine``
      - ``prd_binbuf`` (``u_bin0``, ``u_bin1``, bin read pipeline), ``prd_refmem`` (``u_ref``, reference read pipeline, APB access), ``prd_lane_array`` and ``prd_lane``, pass control
    * - ``prd_seq``
@@ -444,7 +444,7 @@ Area and outline
 
 The outline is a rectangle of about 1.6:1 at 53% utilization, counted as standard cells (without fill, decap or tap cells) plus macros over the core area. The first estimate is 31,000 cells at about 19 um2 each after scan, clock tree and repair (0.59 mm2) plus six macros of 784.48 x 191.34 um (0.90 mm2), 1.49 mm2 in all. At 53% the core is 2.81 mm2, 2,121 x 1,326 um at 1.6:1. The outline is fixed at RTL freeze from the measured area, and the floorplan script derives every row, channel and region from the core size, so that only the two figures change.
 
-The first pass of the full design (run R02) measured 1,139,806 um2 of standard cells after the clock tree and timing repair, scan flip-flops included, against the plan's 0.59 mm2. With the 900,614 um2 of macros that is 2,040,420 um2, so 53% needs a core of 3.85 mm2. At 1.6:1 and on the site and row grid this is a core of 2,484.48 x 1,553.58 um (52.9% at that stage) and, with the 7.56 um margin on each side, a die of 2,499.6 x 1,568.7 um, 3.92 mm2. This outline is proposed for RTL freeze, and the floorplan script now takes the core size as given (``core_size`` in the flow settings) instead of deriving it. The channels grow with it: channel A to about 383 um, channel B to about 527 um, and the east column to about 855 um.
+The first synthesis of the full RTL at ``LANES`` = 6 gave about 59,000 logic cells (58,631 in run R04, 58,982 after the FFT output buffer), not 31,000, so the planned size is taken as that count and the estimate above stands only as the starting point. The first pass of the full design (run R02) measured 1,139,806 um2 of standard cells after the clock tree and timing repair, scan flip-flops included, against the plan's 0.59 mm2. With the 900,614 um2 of macros that is 2,040,420 um2, so 53% needs a core of 3.85 mm2. At 1.6:1 and on the site and row grid this is a core of 2,484.48 x 1,553.58 um (52.9% at that stage) and, with the 7.56 um margin on each side, a die of 2,499.6 x 1,568.7 um, 3.92 mm2. This outline is frozen with the RTL, and the floorplan script takes the core size as given (``core_size`` in the flow settings) instead of deriving it. The channels grow with it: channel A to about 383 um, channel B to about 527 um, and the east column to about 855 um.
 
 Floorplan
 ---------
