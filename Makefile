@@ -162,6 +162,9 @@ rtl-signoff:
 
 ci: cases-check rtl-signoff xcheck ci-flow scan-shift scan-shift-test
 
+# hand-off views and the project's timing reports, each in a file of its own
+-include flow/views.mk scripts/reports.mk
+
 # layout picture for the README, from the newest routed or placed database
 .PHONY: picture
 picture:
