@@ -20,7 +20,10 @@ yosys proc
 setattr -set keep 1 w:core_reset_unit %ci1 c:* %i
 
 # generic synthesis, flat
-synth -top $top -flatten -run :fine
+# Booth multipliers and parallel-prefix carries: with the default array multipliers and ripple
+# carries the bin buffer's differential products missed by 0.6 ns at placement
+synth -top $top -flatten -booth -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check
 opt -purge
 
