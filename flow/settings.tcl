@@ -120,7 +120,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 250
 set setup_margin 0.15
 set hold_margin 0.1
 
