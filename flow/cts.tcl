@@ -203,8 +203,8 @@ estimate_parasitics -placement
 
 # A few registers hang far from their tree buffer, alone or in small groups, with clock slews
 # near 0.3 ns at the slow corner. Each such group gets a buffer of its own at its centroid.
-# Port registers are left as they are, since a buffer of their own would move them off the
-# mean arrival that the port budgets count from.
+# A buffer of their own would move port registers off the mean arrival that the port budgets
+# count from.
 set slew_limit 0.18
 set group_size [expr {150 * $dbu}]
 # registers within a few gates of a signal port, forward from inputs and back from outputs
@@ -234,12 +234,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "port registers: [dict size $port_registers]"
+# A far port register gets a buffer of its own beside it on the feed of its leaf buffer instead,
+# which keeps it at the leaf level.
 set slow_sinks [dict create]
+set port_count 0
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
-    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf ""
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set leaf [$driver getInst] }
+    }
+    if {[dict exists $port_registers [[$iterm getInst] getName]] && $leaf ne "" && [$leaf findITerm A] ne "NULL"
+        && [llength [[[$leaf findITerm A] getNet] getITerms]] <= $cts_cluster_size} {
+        lassign [$iterm getAvgXY] found x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkport_buf_$port_count]
+        set net [odb::dbNet_create $block clkport_$port_count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm X] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        incr port_count
+        continue
+    }
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
 }
+puts "far port registers: $port_count buffers beside them"
 set count 0
 dict for {name pins} $slow_sinks {
     set net [get_nets -of_objects [lindex $pins 0]]
