@@ -53,3 +53,32 @@ Directed checks
 Besides the comparison with the model, the testbench counts the beats of every FFT output frame at the port and requires the length given for its ``fft_out_tuser`` in the FFT link table of the specification, up to and including ``fft_out_tlast``. In run ``core_reset`` the flush beat that follows a core reset is held with ``fft_out_tready`` low until a 32-cycle gap in the bins that the FFT engine still owes has held the stall for two cycles, and is then accepted inside the gap. The output stage is outside the stall, so the beat must move exactly once, and the run fails if no beat moved while the gap lasted. The result term of the stall is not checked this way, because the sequencer produces every record between frames and no run can offer a beat while a record waits.
 
 Run ``core_reset`` also drives ``core_rst_n`` low for a single ``core_clk`` edge while a THRESH read or a REF_DATA_HI write waits in the bridge, at several positions within the access, and once for two edges. The access must end within 64 ``apb_clk`` cycles of the pulse, and with ``apb_pslverr`` unless the core had already performed it, which a read shows by returning the THRESH value written before the reset and a write by its word in the reference memory. The next core-side access must then complete, and the flush must follow.
+
+Timing reports
+==============
+
+Two reports of the project's own follow the stall and the clock tree at the ports on a routed database (``REPORT_DB``, by default ``build/flow/final.odb``). Each corner is timed in an OpenROAD session of its own with that corner's Liberty views, ``constraints/prd_func.sdc`` read after ``clock_tree_built``, propagated clocks, on-chip variation and gated clock checks. The files go to ``build/reports/``.
+
+Parasitics are extracted once for each database by ``scripts/extract_spef.tcl`` with OpenRCX and the kit's rules, after every cut layer has taken the via resistance of the technology LEF. The slow and fast SPEF files are that extraction with the capacitance unit of the header scaled by ``rc_corner_scale`` of the flow settings (1.12 and 0.88), which are the corners that sign-off extracts. ``REPORT_SPEF_SLOW`` and ``REPORT_SPEF_FAST`` name other files. With ``REPORT_SPEF=none`` the wires are estimated from placement, and every line of the report then begins with ``estimated``. A clock arrival is the mean of the early and late arrival of the rising edge at the clock pin, so the OCV derates cancel.
+
+``make stall-report`` finds the stall in the netlist. Its source registers are the registers that reach all six ``A_MEN`` pins, and the stall is the first gate output in which all of them meet. The clock-gate enables (``GATE``) and the ``A_MEN`` pins in the fan-out of that gate are the targets of the path group ``stall``, which runs from the source registers to the targets. Each corner reports the following lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - ``stall CORNER source NAME clock_ns T``
+     - a source register and its clock arrival
+   * - ``stall CORNER targets clock_gates N sram_enables M of 6``
+     - the targets found
+   * - ``stall CORNER setup_wns_ns W tns_ns T endpoints N failing F``
+     - the group's setup slack (``hold_wns_ns`` alike)
+   * - ``stall CORNER gate NAME x_um X y_um Y clock_ns T loss_ns L``
+     - a clock gate, its placement, its clock arrival and its loss, which is the latest source arrival less its own
+
+``stall_slow.txt`` and ``stall_fast.txt`` hold these lines and the worst setup and hold path with the expanded clock. The group also holds any path from the source registers to the targets that does not pass through the stall gate.
+
+``make clock-report`` gives, for each clock and corner, the insertion delay and skew at the register clock pins and, apart from them, at the SRAM ``A_CLK`` pins. Clock gates are not counted as sinks. The port registers of an interface are the registers at which the fan-out of its input ports ends and from which the fan-in of its output ports starts. For each interface the report gives their mean arrival and their largest deviation from the mean arrival of all registers of the clock, from which the port budgets count. The lines are ``clocks CORNER CLOCK registers N min_ns mean_ns max_ns skew_ns`` and ``ports CORNER CLOCK INTERFACE registers N mean_ns deviation_ns at NAME``, and ``clocks_slow.txt`` and ``clocks_fast.txt`` also contain them as tables.
+
+``make stall-report-test`` and ``make clock-report-test`` run each report on bad inputs. They pass only when every session fails with the message that names the fault: a missing SPEF, a truncated database, an SRAM enable cut from its driver, exceptions that leave the stall group empty, and ``apb_clk`` cut from its tree.
