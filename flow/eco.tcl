@@ -11,18 +11,27 @@ read_corner_parasitics route
 report_stage eco_before
 
 # repairs on the extracted wires
-# Only new and resized cells may move: the others are locked around the legalization.
+# Only new and resized cells may move: the others are locked around the legalization. A net
+# whose pins change (a removed buffer, a swapped pin) or that reaches a new or resized cell is
+# routed again.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set connected {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connected [$net getName] [net_pins $net]
+}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-# A removed buffer or a swapped pin would leave old wires on cells that count as unchanged, so
-# neither move is allowed. The margins cover the wires that the eco route changes.
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 set locked {}
 set kept [dict create]
@@ -40,7 +49,6 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells new or resized"
 
-# the wires of every net on a new or resized cell are routed again
 set touched {}
 foreach inst [$block getInsts] {
     if {[dict exists $kept [$inst getName]]} continue
@@ -50,10 +58,19 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+        dict set touched $name $net
+        incr rewired
+    }
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again, $rewired of them for changed pins alone"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # detailed route of the touched nets, antennas, fill
