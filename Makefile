@@ -131,8 +131,8 @@ early: $(FLOW)/place.odb
 
 # full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
 # targets on the placed database, scan shift through every chain of the newest database, the
-# four-state check, the stall and clock reports), then every check of signoff in both modes,
-# recorded in runs/signoff.csv.
+# four-state check, the stall and clock reports), the hand-off views, then every check of
+# signoff in both modes, recorded in runs/signoff.csv.
 # Every part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
@@ -143,6 +143,7 @@ signoff: finish
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
@@ -166,7 +167,7 @@ ci: cases-check rtl-signoff xcheck ci-flow scan-shift scan-shift-test
 
 # hand-off views and the project's timing reports, each in a file of its own
 include scripts/reports.mk
--include flow/views.mk
+include flow/views.mk
 
 # layout picture for the README, from the newest routed or placed database
 .PHONY: picture

@@ -8,6 +8,15 @@ synth = "build/flow/prd_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# hand-off views, committed by make views-commit and rebuilt by make views
+[[rebuilt]]
+committed = "views/prd.lef"
+built = "build/views/prd.lef"
+
+[[rebuilt]]
+committed = "views/prd_*.lib"
+built = "build/views/prd_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prd_func.sdc"]
