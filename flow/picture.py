@@ -46,16 +46,16 @@ for line in open(def_file):
         width, height = sizes.get(master, (0.0, 0.0))
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        placed.append((master, db.DBox(x, y, x + width, y + height)))
+        placed.append((words[1], master, db.DBox(x, y, x + width, y + height)))
 
 # standard cell area per bin, macros as they are
 columns = int(die.width() / bin_um) + 1
 rows = int(die.height() / bin_um) + 1
 area = [[0.0] * columns for _ in range(rows)]
 macros = []
-for master, box in placed:
+for name, master, box in placed:
     if master.startswith("RM_IHPSG13"):
-        macros.append(box)
+        macros.append((name.replace("\\", "").split(".")[-2], box))
     elif master.startswith("sg13g2_") and "fill" not in master and "decap" not in master:
         column = int((box.center().x - die.left) / bin_um)
         row = int((box.center().y - die.bottom) / bin_um)
@@ -78,8 +78,13 @@ for row in range(rows):
         y = die.bottom + row * bin_um
         cell.shapes(band_layers[band]).insert(db.DBox(x, y, x + bin_um, y + bin_um))
 macro_layer = picture.layer(200, 0)
-for box in macros:
+label_layer = picture.layer(202, 0)
+for name, box in macros:
     cell.shapes(macro_layer).insert(box)
+    label = db.DText(name, db.DTrans(box.center()))
+    label.halign = db.HAlign.HAlignCenter
+    label.valign = db.VAlign.VAlignCenter
+    cell.shapes(label_layer).insert(label)
 outline_layer = picture.layer(201, 0)
 cell.shapes(outline_layer).insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2,
                                             db.DPoint(die.left, die.top), die.p1], 4.0))
@@ -87,12 +92,17 @@ cell.shapes(outline_layer).insert(db.DPath([die.p1, db.DPoint(die.right, die.bot
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#ffffff")
+view.set_config("default-text-size", "70")
+view.set_config("text-font", "0")
+view.set_config("apply-text-trans", "true")
 view.set_config("cell-box-visible", "false")
 view.show_layout(picture, False)
 view.add_missing_layers()
 palette = {picture.get_info(layer).layer: color for layer, color in
-           list(zip(band_layers, colors)) + [(macro_layer, "#d06030"), (outline_layer, "#000000")]}
+           list(zip(band_layers, colors)) + [(macro_layer, "#d06030"), (outline_layer, "#000000"),
+                                            (label_layer, "#ffffff")]}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
