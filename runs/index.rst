@@ -106,3 +106,39 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - 0 (DRC and LVS clean)
      - 1,170,930
+   * - :doc:`r05_clock_structure`
+     - 66433a3
+     - placement
+     - -0.595
+     - -1.69
+     - -0.281
+     -
+     -
+     -
+   * - :doc:`r05_clock_structure`
+     - 66433a3
+     - clock tree
+     - -0.905
+     - -4.73
+     - +0.098
+     -
+     -
+     -
+   * - :doc:`r05_clock_structure`
+     - 66433a3
+     - global route
+     - -2.421
+     - -603.2
+     - +0.089
+     - 0
+     -
+     -
+   * - :doc:`r05_clock_structure`
+     - 66433a3
+     - routed, extracted at sign-off's rc corners, before the ECO; stopped there
+     - -1.944
+     - -119.5
+     - +0.055
+     - 0
+     - 0 router markers
+     -
