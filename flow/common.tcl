@@ -87,19 +87,30 @@ proc check_constraints {stage} {
     if {[string trim $found] ne ""} { error "check_setup after $stage:\n$found" }
 }
 
-# a first synchronizer stage takes D from an asynchronous pin, a tie or a flop of the other clock
+# a first synchronizer stage is the stage1 register of a synchronizer (prd_sync, prd_reset_sync),
+# or takes D from an asynchronous pin, a tie or a flop of the other clock, directly or through
+# buffers and inverters. The name comes first, because synthesis can fold a synchronous clear
+# into the stage's D (a nor2 in one run).
 proc first_stage {inst domain} {
     global async_inputs
+    if {[regexp {\.stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} { return 1 }
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in $async_inputs} { return 1 }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { return 1 }
-        if {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]} { return 1 }
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $async_inputs} { return 1 }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_tie* $master]} { return 1 }
+            if {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]} { return 1 }
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
     }
     return 0
 }
