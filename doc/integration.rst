@@ -2,60 +2,164 @@
 Integration notes
 =================
 
-The block is handed over as GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF, the SDC of both modes and the port budgets below. ``make views`` writes them under ``build/views/`` from the routed database.
+``prd`` is placed in the chip as a hard block of 2,499.6 x 1,568.7 um between the FFT engine (west) and the equalizer (east). It uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip grid. The block is not signed off yet. Its open items and their latest figures are listed in the README and in ``signoff/pending``, and every figure below names the run it comes from.
 
-Placement and supply
-====================
+Views
+=====
 
-The block is a rectangle of about 1.6:1 with its pins on the west, north and east edges, as ``plan.rst`` places them. The FFT engine must sit to the west and the equalizer to the east, with the pass-through bus entering on the west edge and leaving on the east edge at the block's north corridor.
-
-The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), running north to south. The chip grid joins them from TopMetal2, which the block never uses, at every crossing. The block's own static IR drop is taken from its pins, so the chip grid must keep its drop to those pins within the chip's share of the 2% budget, because the two drops add. The routed database of run R04 drops 0.14% inside the block on VDD and 0.12% on VSS at 28.8 mW (typical corner, workload activity), which leaves about 1.85% to the chip grid.
-
-Clocks and resets
-=================
-
-``core_clk`` (8.51 ns) enters on the north edge above the gap between the macro columns and ``apb_clk`` (20 ns) on the north edge of the east column. Both may run from unrelated sources. The block's clock latency is reported with the views; the top must place the equalizer's and the FFT engine's port registers against the mean arrival of the block's port registers, from which the budgets count.
-
-``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low, and may be asserted and released at any time. Each reaches only the two-stage synchronizer of its own domain, bounded to 2 ns from its pin. The clock must run while a reset is asserted, and the reset takes effect on the third clock edge after assertion. A reset of one domain leaves the other running.
-
-Port budgets
-============
-
-Budgets count from the mean clock arrival at the block's port registers. The neighbour gets the rest of the cycle.
+``make views`` writes the hand-off views under ``build/views/`` from the final database ``build/flow/final.odb``. It never starts a flow stage, so a clean checkout needs ``make finish views``. The LEF and the three Liberty files are also kept under ``views/``, and sign-off compares them with the ones that ``make views`` has just built.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Inside the block, input and output
-   * - smp_*
-     - core_clk
-     - 3.4 ns
-   * - fft_out_*, fft_in_*
-     - core_clk
-     - 3.8 ns
-   * - res_*
-     - core_clk
-     - 3.0 ns
-   * - pt_in_*, pt_out_*
-     - core_clk
-     - 4.3 ns
-   * - apb_p*
-     - apb_clk
-     - 9.0 ns
-   * - scan_*, test_mode
-     - scan clock
-     - 25% of the shift period (10 ns at 40 ns)
+   * - File
+     - Contents
+   * - ``prd.gds``
+     - layout, a copy of ``build/flow/final.gds``
+   * - ``prd.lef``
+     - abstract with signal pins, supply pins and obstructions
+   * - ``prd_slow.lib``
+     - timing model at 1.08 V and 125 C with maximum RC
+   * - ``prd_typ.lib``
+     - timing model at 1.2 V and 25 C with nominal RC
+   * - ``prd_fast.lib``
+     - timing model at 1.32 V and -40 C (SRAMs -55 C) with minimum RC
+   * - ``prd.v``, ``prd_pg.v``
+     - final netlist, without and with supply connections
+   * - ``prd_slow.spef``, ``prd_typ.spef``, ``prd_fast.spef``
+     - parasitics of the final layout at the three RC corners
+   * - ``prd.sdc``
+     - clocks and port budgets of the functional mode
 
-Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a 20 fF load. ``fft_out_tready`` and ``res_tready`` act on the output registers in the same cycle, so the neighbour must register them at its own side.
+The abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole outline (``write_abstract_lef -bloat_occupied_layers``). The top has no routing to do over the block, and an obstruction traced from the routed shapes would leave the gaps between the block's wires open to the top's router and would change with every routing run. The bloated abstract depends only on the outline, the pins and the straps. Pins stay reachable from the block edge, and the supply pins from TopMetal2, which carries no obstruction.
+
+Each timing model is written in an OpenROAD session that has only its own corner's Liberty files (standard cells and SRAM) and parasitics loaded, so the fast model has the fast clock-to-output and the top sees its hold paths. The models are written from ``constraints/prd_views.sdc``, which sets the clocks and nothing at the ports. Driving cells, loads, port delays, derates and uncertainty are the top's own. A clock-to-output arc includes the block's clock insertion delay, and a setup or hold arc is the path from the pin to its register less that delay. One model serves both modes: ``scan_en`` and the scan ports have arcs, and ``test_mode`` has arcs only to the clock-gate test enables. The reset pins have setup and hold arcs to their own clock, which the top replaces with its asynchronous reset constraints. ``VDD`` and ``VSS`` are supply pins at the corner's voltage.
+
+Parasitics are extracted once with the kit's OpenRCX rules at nominal RC, with each cut layer at the technology LEF's resistance. The slow and fast files are that extraction with its capacitance unit rated at 1.12 and 0.88. A flat timing run reads them with ``read_spef -path`` and the block's instance name.
+
+``make views`` reads every view back before it ends: the abstract in OpenROAD beside the kit's technology LEF, each model in OpenSTA and in Yosys (``read_liberty -lib``), and ``prd.sdc`` in OpenSTA on ``prd.v``. It fails if the models and the abstract differ in pins, if a supply strap is missing from the abstract, or if any clock-to-output value is not ordered fast, typical, slow.
+
+Pins
+====
+
+Pins lie on the west, north and east edges, and none on the south edge. The west edge carries the sample input, the FFT link and the pass-through input, the east edge the pass-through output and the results, and the north edge the clocks, resets, APB and scan ports. West and east pins are on Metal3 and north pins on Metal2, each 1.0 um deep and 0.3 um wide at the edge, at least two routing tracks apart. Positions are pin centres along the edge, measured from the block's south-west corner. ``make views-doc`` writes this table from the database.
+
+.. include:: integration_pins.inc
+
+Supply
+======
+
+The supply pins are the block's TopMetal1 straps, which run the full height of the block in 33 pairs at a pitch of 75.6 um. In each pair ``VSS`` lies west of ``VDD``, both 2.2 um wide and 2.0 um apart. The first pair is at x = 62.02 um (``VSS``) and 66.22 um (``VDD``), and the last at 2,481.22 and 2,485.42 um. Inside the block the straps feed the Metal1 rails through via stacks at every crossing, and the SRAMs through Metal5 straps over their Metal4 supply pins.
+
+The chip's TopMetal2 grid must cross the block east to west and join each strap it crosses with TopVia2. The block draws nothing on TopVia2 or TopMetal2.
+
+The specification allows a static IR drop of 2% per rail, and the drop in the chip grid to the block's pins adds to the block's own. Run R04 measured 28.8 mW for the block on the workload run at the typical corner, with a static drop of 0.14% on ``VDD`` (1.68 mV) and 0.12% on ``VSS`` (1.40 mV), fed over all its TopMetal1 pins. At those figures the chip grid may drop 1.86% to the block's ``VDD`` pins and 1.88% to its ``VSS`` pins.
+
+Clocks
+======
+
+``core_clk`` (8.51 ns) enters on the north edge above the gap between the macro columns, and ``apb_clk`` (20 ns) on the north edge of the east column. The two clocks are asynchronous and may come from unrelated sources. In the ``shift`` mode both clock ports carry the scan clock at 40 ns.
+
+The port budgets count from the mean clock arrival at the block's registers, so the top must clock the neighbours' port registers against that mean arrival at each corner. Each clock pin is a single sink to the top's clock tree, and the timing models carry the block's insertion delay inside their arcs, so the top must bring each clock to the block's pin earlier than to the neighbours' port registers by about the mean arrival. The clock pins of the models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and latest arrival inside the block, which a clock tree builder can take as the pin's insertion delay. The table gives that mean for each clock and corner, with the range of the registers at the ports and the one furthest from the mean. Sign-off allows the ``core_clk`` port registers 0.5 ns from the mean. Run R04 missed this by 0.020 ns on ``fft_out_tlast`` (0.520 ns), and run R06 met it at every corner. ``make views`` writes the figures and ``make views-doc`` this table, here from the final database of run R06.
+
+.. include:: integration_clocks.inc
+
+Port budgets
+============
+
+The block was closed against the outside delays below, counted from the mean clock arrival at its registers at every corner, with the specification's setup uncertainty of 255 ps and hold uncertainty of 50 ps inside the block. The rest of each cycle belongs to the top. At an input, data that the neighbour launches must reach the pin within the outside delay after that mean arrival, and must not change before it. At an output, the wire, the neighbour's setup time and the neighbour's clock offset from that mean arrival must fit within the outside delay, and the neighbour's hold time seen at the pin must not reach beyond the mean arrival. ``prd.sdc`` states the same budgets as SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, latest (ns)
+     - Outside, earliest (ns)
+     - Inside the block (ns)
+   * - Sample input
+     - ``smp_tdata``, ``smp_tvalid``, ``smp_tready``
+     - core_clk
+     - 3.4
+     - 0.0
+     - 5.11
+   * - FFT link
+     - ``fft_out_*``, ``fft_in_*``
+     - core_clk
+     - 3.8
+     - 0.0
+     - 4.71
+   * - Results
+     - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``
+     - core_clk
+     - 3.0
+     - 0.0
+     - 5.51
+   * - Pass-through
+     - ``pt_in_*``, ``pt_out_*``
+     - core_clk
+     - 4.3
+     - 0.0
+     - 4.21
+   * - APB
+     - ``apb_p*``
+     - apb_clk
+     - 9.0
+     - 0.0
+     - 11.0
+   * - Scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - each chain's own clock, both for ``scan_en`` and ``test_mode``
+     - 25% of the period
+     - 0.0
+     - 75% of the period
+
+Each delay applies to the inputs and the outputs of its interface. The scan budgets are 2.13 ns (``core_clk``) and 5.0 ns (``apb_clk``) in the functional mode, and 10 ns in the ``shift`` mode. The block was closed with an ``sg13g2_buf_4`` driving every input, an ``sg13g2_buf_8`` driving each clock port, and 20 fF on every output. ``core_rst_n`` and ``apb_rst_n`` have no budget. Each reaches only the first stage of its own synchronizer, within 2 ns of its pin.
+
+``fft_out_tready`` and ``res_tready`` act on the block's output registers in the cycle in which they arrive, so the neighbour must drive them from a register.
+
+Pass-through
+============
+
+``pt_out_data`` and ``pt_out_valid`` repeat ``pt_in_data`` and ``pt_in_valid`` exactly two ``core_clk`` cycles later, in every cycle. The two register stages have no reset and no enable, so the latency holds through resets of either domain and through the stall, and the outputs are unknown for the first two cycles after power-up. The equalizer's timing counts on these two cycles. The bus runs in the north corridor of the block, with one stage at about a third and one at about two thirds of its width, and its budget is 4.3 ns at each end.
+
+Stall
+=====
+
+``fft_in_tvalid`` and ``res_tready`` are each registered at the port. The block stalls its SRAM units in the next cycle while FFT receive is inside a frame and the registered ``fft_in_tvalid`` is low, or while a record waits for the result skid buffer and both its entries are full. The stall holds the history, the correlators, the bin and reference reads, the lanes and the peak unit, and it does not reach the ports directly.
+
+* FFT input: the two-entry skid buffer is outside the stall and keeps taking beats. ``fft_in_tready`` comes from a register and is low while the buffer is full.
+* FFT output: the output stage is outside the stall, so a beat that it holds moves under ``fft_out_tready`` alone. New beats wait while the stall holds FFT transmit's history reads.
+* Results: the result skid buffer is outside the stall, and records leave under ``res_tready`` alone.
+* Samples: ``smp_tready`` stays high, and samples that arrive during a stall wait in the 8-entry sample FIFO.
+
+At the P1 sample rate the FIFO covers a stall of at most 64 cycles. The FFT engine must therefore pause for at most 32 cycles inside a frame, the equalizer must hold ``res_tready`` low for at most 32 consecutive cycles, and a second stall of that length must follow at least 48 cycles after the first. A longer stall can overflow the FIFO, which drops the sample, sets ``STATUS.OVERFLOW`` and aborts the acquisition with an ERROR record.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each may be asserted and released at any time, alone or together. Each is taken through a two-stage synchronizer of its own domain, on assertion and on release, and used as a synchronous reset. The clock must run while its reset is asserted, because every output changes only on a clock edge, also when a reset begins.
+
+* ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side address at once with ``apb_pslverr``. After it, the block sends a flush frame on the FFT link before anything else.
+* ``apb_rst_n`` alone: clears the APB slave, ``SCRATCH`` and the bridge's APB side, and holds ``apb_pready`` low. The core keeps its registers and the engine keeps running. In the first three ``apb_clk`` cycles after it, a core-side access waits rather than fails.
+* The pass-through keeps running through either reset.
 
 FFT engine
 ==========
 
-The FFT engine must follow the frame rules of ``plan.rst`` (FFT link): bins returned in index order with one block exponent per frame, at most 32 cycles between two bins of a frame, a flush frame answered after the output of every earlier frame with one beat of exponent 31, and a partial input frame discarded on a flush. The detector sends a flush after every reset of its core domain, and does not start before the answer.
+The FFT engine must follow the frame rules of the specification (FFT link): bins returned in index order with one block exponent per frame, at most 32 cycles between two bins of a frame, a flush frame answered after the output of every earlier frame with one beat of exponent 31, and a partial input frame discarded on a flush. The detector sends a flush after every reset of its core domain, and does not start before the answer.
 
 Test
 ====
 
-In the ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clock ports carry the scan clock. Chain 0 is on ``apb_clk`` and chains 1 to 3 on ``core_clk``; the chain lengths are in the run records. ``test_mode`` opens every clock gate and holds both reset synchronizers released, so it must stay low in functional operation.
+Every flip-flop is a scan flip-flop on one of four chains. Each chain stays within one clock domain, so no lockup latch is needed, and the tester drives both clock ports with the same scan clock. ``make views-doc`` writes this table from the database.
+
+.. include:: integration_scan.inc
+
+The tester shifts at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` held high. ``test_mode`` opens every clock gate through its test enable and holds both reset synchronizers released, so it must stay low in functional operation, and ``scan_en`` low as well. ``test_mode`` is a static mode select, set before the clocks start and never changed while they run. Shift is the only test mode that is timed. Capture, with ``scan_en`` low and ``test_mode`` high, is not constrained.
+
+Antennas
+========
+
+OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver. Inside the block, sign-off's antenna check found no violation in runs R04 and R06.
