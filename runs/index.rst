@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R04.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R06 (every check but DRC).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,48 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - 0 router markers
      -
+   * - :doc:`r06_booth_eco_corners`
+     - 5e167ce
+     - placement
+     - +0.019
+     - 0
+     - -0.272
+     -
+     -
+     -
+   * - :doc:`r06_booth_eco_corners`
+     - 5e167ce
+     - clock tree
+     - +0.104
+     - 0
+     - +0.100
+     -
+     -
+     -
+   * - :doc:`r06_booth_eco_corners`
+     - 5e167ce
+     - global route
+     - -1.294
+     - -528.3
+     - +0.034
+     - 0
+     -
+     -
+   * - :doc:`r06_booth_eco_corners`
+     - 5e167ce
+     - routed, extracted at sign-off's rc corners, before the ECO
+     - -1.375
+     - -18.6
+     - +0.042
+     - 0
+     - 0 router markers
+     -
+   * - :doc:`r06_booth_eco_corners`
+     - 5e167ce
+     - ``make signoff`` after the ECO, sign-off timing (DRC not ended)
+     - -2.255
+     - -304.9
+     - +0.094
+     - 0
+     - LVS clean, DRC not ended
+     - 1,195,575
