@@ -202,7 +202,7 @@ The rtl check's result is new in R06. The final netlist is proved equal to the s
 Project checks
 ==============
 
-The floorplan check passed (utilization 0.496 at placement, aspect ratio 1.599, lane density 0.356, every scan flop on a chain). The scan shift simulation failed chain 3, which ends on ``u_cdc.u_sync_core.stage1[1]``. Synthesis had folded that synchronizer's synchronous clear into a ``nor2`` ahead of its D, so the stitching step no longer saw the other clock's flop behind it. ``signoff``'s crossings check failed on the same register. The stitching step now also takes a synchronizer's ``stage1`` register by name, which finds all six first stages on R06's placed database, but no full run has used it yet.
+The floorplan check passed (utilization 0.496 at placement, aspect ratio 1.599, lane density 0.356, every scan flop on a chain). The scan shift simulation failed chain 3, which ends on ``u_cdc.u_sync_core.stage1[1]``. Synthesis had folded that synchronizer's synchronous clear into a ``nor2`` ahead of its D, so the stitching step no longer saw the other clock's flop behind it. ``signoff``'s crossings check failed on the same register. The stitching step now also takes a synchronizer's ``stage1`` register by name, which finds all six first stages on R06's placed database. In CI's run of eec526e, through placement, chain 3 ends on ``u_cdc.core_up`` and all four chains shift in full. No routed run has used it yet.
 
 Not done
 ========

@@ -37,13 +37,13 @@ DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing
 
 ## Status
 
-Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check; the stall and clock reports; the hand-off views (`make views`), whose LEF and Liberty are kept in `views/` and compared by sign-off, and the integration notes ([doc/integration.rst](doc/integration.rst)); clock slew and port register skew; hold.
+Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check; the stall and clock reports; CI, which passed from a clean clone of eec526e with an empty HOME in 25 minutes (`make -j 4 ci`); the hand-off views (`make views`), whose LEF and Liberty are kept in `views/` and compared by sign-off, and the integration notes ([doc/integration.rst](doc/integration.rst)); clock slew and port register skew; hold.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
 * Setup, -2.255 ns (R06). The ECO's `repair_design` put a `buf_1` on a new net of the stall's buffer tree, which the session timed with no wire. Before the ECO the worst was -1.375 ns on the bin buffer's products and FFT transmit's rotator, which route 1.3 ns worse than placement estimates them, because the estimates leave out the 20 ohm of each via. Next: via resistance in the placement estimates, new ECO nets timed on estimated wires, and a second ECO round after the first one's routing.
 * Electrical: 17 slew and 3 capacitance violations (R06), most of them behind the same `buf_1`.
-* Crossings and the scan shift simulation: chain 3 of R06 ends on a synchronizer's first stage, whose synchronous clear synthesis folded into its D. The stitching step now recognizes such a stage by name. No full run has used that yet.
+* Crossings and the scan shift simulation: chain 3 of R06 ends on a synchronizer's first stage, whose synchronous clear synthesis folded into its D. The stitching step now recognizes such a stage by name. On CI's placed database of eec526e chain 3 ends on `u_cdc.core_up` and the scan shift simulation passes, but no routed run has used it yet.
 * Flow against sign-off: 0.226 ns apart on R06's worst path, against a target of 25 ps; cause not found.
 * Netlist against RTL: `signoff`'s rtl check finds 2,060 registers of R06 whose next states differ or have no partner, where R04 passed. The final netlist is proved equal to the synthesized one and passes every gate-level bench run, so the cause is sought among R06's changes (the synthesis of multipliers and carries, the cloned clock gates, the FFT output buffer).
 * DRC of R06: its run had not ended when the session closed.
