@@ -51,7 +51,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
 * Mutants: 25 of 30 against 26. The five survivors change nothing at the ports or need 2^26 samples, and the bench may not reach inside the design.
 * Release 1.0 waits for closure.
 
-The figures above come from commit 5e167ce (R06). Later commits change the scan stitching's first-stage rule, the records and the documents, and no routed run has used them yet. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
+The figures above come from commit 5e167ce (R06). Later commits add the hand-off views and their make targets, the SRAM labels of the layout picture and the scan stitching's first-stage rule, besides the records and documents. No routed run has used the first-stage rule yet. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
 
 ## Building and testing
 
