@@ -70,6 +70,99 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco round $round: [load_new_nets $connected $wire_cap_per_um] new nets given wire capacitance"
     report_stage eco_round$round
 }
+# Useful skew. Sizing leaves a few setup paths short that end on gated registers whose own
+# outgoing paths have time to spare: in R07 a ripple carry of 27 nand3_1 into the lane array's
+# lane_value registers (-0.116 ns; setup from their outputs +3.3 ns, hold at their inputs at
+# least +0.16 ns) and gcorr's complex multiplier into 7 of its s2 registers (-0.061 ns; +0.40 and
+# +0.25 ns). Such a register's clock gate gets its clock later, through buf_2 cells beside the
+# gate on its CLK pin, one at a time, while the endpoint is short and every register under the
+# gate keeps the setup margin on its outputs and room for a buffer's delay in hold at its inputs
+# (D, SCD, SCE) and at the gate's own inputs. The hold repair after it mends what remains.
+set skew_setup_margin 0.05
+set skew_out_room 0.15
+set skew_hold_room 0.08
+proc clock_gate_above {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set level 0} {$iterm ne "NULL" && $level < 4} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "" }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {$master in {sg13g2_slgcp_1 sg13g2_lgcp_1}} { return $driver }
+        if {![string match sg13g2_buf_* $master]} { return "" }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [$inst findITerm X]
+            if {[$out getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$out getNet]] }
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+proc pin_slack {inst pins side} {
+    set worst 1e9
+    foreach pin $pins {
+        set found [get_pins -quiet [$inst getName]/$pin]
+        if {![llength $found]} continue
+        set slack [get_property $found slack_$side]
+        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc gate_margins {gate} {
+    set out 1e9
+    set hold [pin_slack $gate {GATE SCE} min]
+    foreach reg [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        set out [expr {min($out, [pin_slack $reg {Q Q_N} max])}]
+        set hold [expr {min($hold, [pin_slack $reg {D SCD SCE} min])}]
+    }
+    return [list $out $hold]
+}
+set short {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $skew_setup_margin -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set gate [clock_gate_above $inst]
+    if {$gate ne ""} { dict lappend short [$gate getName] [list $inst [get_property $pin lib_pin_name]] }
+}
+set skew_buffers 0
+dict for {name endpoints} $short {
+    set gate [$block findInst $name]
+    set clock_pin [get_pins $name/CLK]
+    set box [[$gate findITerm CLK] getBBox]
+    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    for {set added 0} {$added < 4} {incr added} {
+        set worst 1e9
+        foreach endpoint $endpoints {
+            lassign $endpoint inst pin
+            set worst [expr {min($worst, [pin_slack $inst $pin max])}]
+        }
+        lassign [gate_margins $gate] out hold
+        puts [format "eco skew: %s, %d buffers, endpoints %.3f ns, outputs %.3f ns, hold %.3f ns" \
+                  $name $added $worst $out $hold]
+        if {$worst >= $skew_setup_margin || $out < $skew_setup_margin + $skew_out_room
+            || $hold < $skew_hold_room} break
+        incr skew_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location $location \
+            -buffer_name skewbuf_$skew_buffers -net_name skewnet_$skew_buffers
+        load_new_nets $connected $wire_cap_per_um
+    }
+}
+puts "eco skew: [dict size $short] clock gates over short endpoints, $skew_buffers buffers"
+repair_timing -hold -hold_margin 0.05
+report_stage eco_skew
+
 # repair_design rates slew on its own wire estimates in this session (EST-0027), and R06's finished
 # database still had 13 pins over their slew limit behind single-drive cells. Each driver of a pin
 # over its slew or capacitance limit on the extracted wires is given the next drive strength.
