@@ -208,8 +208,30 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # drivers with no stronger size, SRAM outputs among them, get a buf_4 beside the pin; the session
 # keeps rating the driver on its old wire until the next extraction. Hold delay cells are left.
+# An SRAM output that the session reads at 90% of its limit or more is buffered as well. The
+# routes that the ECO changes move its neighbours' extraction: in a trial on R07's routed
+# database A_DOUT[35] of u_hist1, under its limit in the session, read 64.8 fF against 64 fF on
+# the finished database. 90% of the 64 fF that the SRAM's slow Liberty allows A_DOUT is 57.6 fF.
+set sram_output_near_cap 0.0576
+proc net_total_cap {net} {
+    # the body runs in with_output_to_variable's own scope, so the name goes in as a word
+    with_output_to_variable text [list report_net -digits 5 [get_full_name $net]]
+    if {![regexp {Total capacitance:([^\n]*)} $text -> range]} {
+        error "report_net gives no total capacitance for [get_full_name $net]"
+    }
+    set values [regexp -all -inline {[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $range]
+    if {![llength $values]} { error "report_net: no value in '$range' for [get_full_name $net]" }
+    return [tcl::mathfunc::max {*}$values]
+}
+set near_limit {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[net_total_cap $net] >= $sram_output_near_cap} { lappend near_limit [get_full_name $pin] }
+}
+puts "eco limits: [llength $near_limit] SRAM outputs at 90% of their capacitance limit or more"
 set buffered 0
-foreach name [limit_violators] {
+foreach name [lsort -unique [concat [limit_violators] $near_limit]] {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin direction] ne "output"} continue
     set cell [get_cells -of_objects $pin]
