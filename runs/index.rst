@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R07 (every check but DRC).
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run that ended, R07 (every check but DRC); R08's ``--record`` run writes it when its last DRC deck ends.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,48 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - LVS clean
      - 1,260,908
+   * - :doc:`r08_useful_skew`
+     - 0d4e90c
+     - placement, clock tree, routing
+     - as R07
+     -
+     -
+     -
+     -
+     - databases equal to R07's
+   * - :doc:`r08_useful_skew`
+     - 0d4e90c
+     - ECO after sizing and useful skew, before its routing
+     - +0.054
+     - 0
+     - +0.063
+     - -
+     - -
+     - -
+   * - :doc:`r08_useful_skew`
+     - 0d4e90c
+     - finished, the flow's own extraction after the ECO
+     - +0.031
+     - 0
+     - +0.064
+     - 0
+     - 0 router markers, 0 antenna nets
+     - see record
+   * - :doc:`r08_useful_skew`
+     - c29a72d
+     - ``signoff`` of every check in one run, with ``--record``
+     - +0.031
+     - 0
+     - +0.055
+     - 0
+     - LVS clean, DRC see record
+     - 1,261,032
+   * - :doc:`r08_useful_skew`
+     - c29a72d
+     - ``signoff --release`` on the same build: release 1.0, fails on the mutants alone
+     - +0.031
+     - 0
+     - +0.055
+     - 0
+     - DRC (front, back, wells) and LVS clean
+     - 1,261,032

@@ -6,49 +6,47 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R07 is `make signoff` in a clean clone, on a build folder that started empty, whose flow stages ran with the inputs of commit 432a138: array multipliers and ripple carries in synthesis, the flow timed with the Liberty that sign-off reads, setup repaired on the global routes by sizing, and an ECO that times the nets it creates ([runs/r07_route_repair_liberty.rst](runs/r07_route_repair_liberty.rst)). After the finish stage the project's checks, reports and views ran by their make targets, the views were committed (f1354ba), and `signoff` ran in two parts on the same build, every check but `drc` with `--record`, and `drc` alone. The first part printed `SIGNOFF PARTIAL prd (not signed off): 25 passed; open: mutants, slack, electrical; not applicable: lock, frozen, levels, faults, record; not run: drc`. **Nothing below is signed off.**
+Figures come from the runs named in the last column. R08 is a clean clone of the repository on a build folder that started empty, at eight threads, whose flow stages ran with the inputs of commit 0d4e90c: R07's flow with two more steps in the ECO, useful skew at the clock gates of endpoints that sizing leaves short, and a buffer at every SRAM output within 10% of its capacitance limit ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Its stages up to routing came out byte for byte equal to R07's. After `make finish` the project's checks, reports and views ran by their make targets, the views and pending rows were committed (c29a72d) and pulled into the clone, and `signoff run signoff/prd.toml -j 14 --record`, the last step of `make signoff`, ran every check in one run. When this was committed it had passed every check but two: the mutants are open under their pending row, and drc was still running the longest of its eight decks (`extra0`, the kit's extra rules, single-threaded since 05:09), the other seven having ended without a marker. `signoff run signoff/prd.toml --release` on the same build, with its own output folder, printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`; at a release of over 10,000 cells its drc runs the kit's front, back and wells decks and not the extra rules, and passed. **The block is not signed off**: the mutants miss their bar (25 of 30 against 26) after four different attempts, and stay in `signoff/pending` with their reasons.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | -0.116 ns WNS, 3 of 14,848 endpoints, 0.2 ns TNS, on a ripple carry of the lane array (R06: -2.255 ns) | R07, `signoff` slack |
-| Stall group | setup met at the slow corner | met, +0.620 ns over 727 endpoints (721 clock gates, 6 `A_MEN`); R06 -2.481 ns | R07, `make stall-report` |
-| Hold | 50 ps uncertainty, slow and fast corners | met in both modes, +0.054 ns worst (fast) | R07, `signoff` slack |
-| Placement | within 5% of the period (0.43 ns) | +0.078 ns at placement, -0.121 ns after the tree | R07 flow |
-| Flow against sign-off | within 25 ps | setup -0.116 against -0.1162 ns, hold +0.067 against +0.054 ns on the same database | R07 |
+| core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | +0.0305 ns WNS, 0 failing endpoints (R07: -0.116 ns on 3); typical +1.514 ns, fast +1.703 ns | R08, `signoff` slack |
+| Stall group | setup met at the slow corner | met, +0.620 ns over 727 endpoints (721 clock gates, 6 `A_MEN`) | R08, `make stall-report` |
+| Hold | 50 ps uncertainty, slow and fast corners | met in both modes, +0.0547 ns worst (fast) | R08, `signoff` slack |
+| Placement | within 5% of the period (0.43 ns) | +0.078 ns at placement, -0.121 ns after the tree | R07 flow (R08's placement is the same database) |
+| Flow against sign-off | within 25 ps | setup +0.031 against +0.0305 ns, hold +0.064 against +0.0547 ns on the same database | R08 |
 | Longest pass | 1,520 cycles | 1,515 | bench workload, LANES = 6 |
 | Offset search | 58,750 cycles (500 us) | 33,173 (282 us) | bench workload |
-| Cells | 59,000 logic cells planned (the first synthesis), 62,000 ceiling | 58,984 logic cells and 62,868 buffers after synthesis | R07 |
-| Macro area | at least 900,600 um2 | 900,614 um2 | R07 |
-| Utilization | 53% | 56.0% routed | R07 `signoff` placement |
-| Outline | die 2,499.6 x 1,568.7 um (3.921 mm2) | 2,499.6 x 1,568.7 um, 1.599:1 | R07 `signoff` goals |
-| Routing | no overflow, no router marker, no antenna violation | 0 overflow (23.7% of resources), 0 markers, 0 antenna nets | R07 flow, `signoff` routing and antenna |
-| Clock insertion | as short as the floorplan allows | 2.05 ns mean at the slow corner, 0.49 ns skew at the registers (R06 2.15 and 0.66 ns) | R07, `make clock-report` |
-| Clock slew | 150 ps at typical | 104.2 ps worst | R07, `signoff` clocks |
-| Port register skew | 0.5 ns from the mean arrival | 0.232 ns largest | R07, `signoff` clocks |
-| Electrical | Liberty and SDC limits | one pin over: `A_DOUT[20]` of `u_ref` at 65.78 fF against 64 fF at the slow corner (R06: 17 slew, 3 capacitance) | R07, `signoff` electrical |
-| Crossings | every scheme's structure | pass; scan chain 3 ends on `bridge_rdata[18]` | R07, `signoff` crossings |
-| Netlist against RTL | proved or simulated equal | pass (6 of 6 items); equiv against the synthesized netlist and the 24 gate-level bench runs pass | R07, `signoff` rtl, equiv and gatesim |
-| Power, static IR drop | 2% per rail | 36.40 mW at the typical corner on the workload run, 18.28 mW of it in the clock network; static drop 0.097% (1.16 mV) | R07, `signoff` power and ir |
-| DRC, LVS | clean | LVS clean (10 of 10 items); DRC of R07 had not ended when the session closed, five of its eight decks without a marker (R03 and R04: 862 rules, no marker) | R07 `signoff` drc and lvs |
-| Coverage | 90% of lines and branches | 99.06% of lines, 97.37% of branches | R07 `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), control 19 of 20 | R07 `signoff` mutants, open item |
+| Cells | 59,000 logic cells planned (the first synthesis), 62,000 ceiling | 58,984 logic cells and 62,868 buffers after synthesis | R08 (same netlist as R07) |
+| Macro area | at least 900,600 um2 | 900,614 um2 | R08 |
+| Utilization | 53% | 56.0% routed | R08 `signoff` placement |
+| Outline | die 2,499.6 x 1,568.7 um (3.921 mm2) | 2,499.6 x 1,568.7 um, 1.599:1 | R08 `signoff` goals |
+| Routing | no overflow, no router marker, no antenna violation | 0 overflow, 0 router markers after the ECO, 0 antenna nets | R08 flow, `signoff` routing and antenna |
+| Clock insertion | as short as the floorplan allows | 2.05 ns mean at the slow corner, 0.49 ns skew at the registers | R08, `make clock-report` |
+| Clock slew | 150 ps at typical | 104.2 ps worst | R08, `signoff` clocks |
+| Port register skew | 0.5 ns from the mean arrival | 0.232 ns largest | R08, `signoff` clocks |
+| Electrical | Liberty and SDC limits | met: no pin over a slew, capacitance or fanout limit in either mode (R07: `A_DOUT[20]` of `u_ref` at 65.78 fF) | R08, `signoff` electrical |
+| Crossings | every scheme's structure | pass, every scheme's structure; scan chain 3 ends on `bridge_rdata[18]` | R08, `signoff` crossings |
+| Netlist against RTL | proved or simulated equal | pass (6 of 6 items); equiv against the synthesized netlist and the 24 gate-level bench runs pass | R08, `signoff` rtl, equiv and gatesim |
+| Power, static IR drop | 2% per rail | 36.40 mW at the typical corner on the workload run, 18.28 mW of it in the clock network; static drop 0.097% (1.16 mV) | R08, `signoff` power and ir |
+| DRC, LVS | clean | LVS clean (10 of 10 items); DRC: no marker in the release run's three decks, nor in seven of the eight decks of the `--record` run, whose `extra0` deck had not ended at this commit | R08 `signoff` drc and lvs |
+| Coverage | 90% of lines and branches | 99.06% of lines, 97.37% of branches | R08 `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), control 19 of 20: the same five survivors as R07 | R08 `signoff` mutants, open item |
 
 DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing about the macros' insides. Power and IR drop are at the typical corner with the workload run's activity, without glitch power.
 
 ## Status
 
-Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R07; the stall and clock reports; CI, which passed from clean clones with an empty HOME (`make -j 4 ci`), of a3b56a9 in 20 minutes and of 2c6d611 in 30 minutes beside a DRC run and an ECO trial; the hand-off views (`make views`), whose LEF and Liberty from R07 are kept in `views/` and passed sign-off's rebuilt check, and the integration notes ([doc/integration.rst](doc/integration.rst)); the stall group; crossings; clock slew and port register skew; hold; the flow's correlation with sign-off.
+Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08; the stall and clock reports; CI, which passed from clean clones with an empty HOME (`make -j 4 ci`), of a3b56a9 in 20 minutes and of a950169 in 20 minutes; the hand-off views (`make views`), whose LEF and Liberty from R08 are kept in `views/` and passed sign-off's rebuilt check, and the integration notes ([doc/integration.rst](doc/integration.rst)); the stall group; crossings; clock slew and port register skew; hold; the flow's correlation with sign-off; setup and electrical (R08).
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-* Setup, -0.116 ns on 3 endpoints (R07). The path runs from `u_lane_array.larger[1]` to `lane_value[9]` through a ripple carry of 27 `sg13g2_nand3_1`, which has no stronger size, and ends in an `a21oi_2` on a long wire whose slow edge costs the flip-flop 0.53 ns of setup time. The ECO sizes cells only, and its buffer moves see no wire in a session timed on the extraction, so it cannot split that wire. Next: a buffer beside the driver of each failing endpoint's last long net, as the ECO already does for pins over their slew limit.
-* Electrical: `A_DOUT[20]` of `u_ref` at 65.78 fF against 64 fF (R07). The ECO now puts a `buf_4` beside an SRAM output over its limit; that step was tried on R07's routed database but is not in R07.
-* Power: 36.4 mW (R07), half of it in the clock network, which the 678 cloned clock gates enlarge (R04 without them: 28.8 mW). No power target is set, so this is noted and not a pending row.
-* Mutants: 25 of 30 against 26. None of the five survivors shows at the ports under any input the block accepts within a run the bench can afford, the reasons are in the pending row, and the bench's twelve runs take 39.5 s of the 40 s allowed.
-* DRC of R07: started on the final GDS with its own output folder. Five of its eight decks had ended without a marker when these figures were committed, and the other three had not.
-* Release 1.0 waits for closure.
+* Mutants: 25 of 30 against 26. None of the five survivors shows at the ports under any input the block accepts within a run the bench can afford, and the bench's twelve runs take 39.5 s of the 40 s allowed. A fourth attempt bound a checker for the specification's rule that `A_REN` and `A_WEN` are never high together onto the SRAM's pins; sign-off's design check rejects that as a reach inside the design (`bench/inside`), so it was taken out again. This target has now been missed by four different attempts and stays open with its reasons in the pending row.
+* Power: 36.4 mW (R08), half of it in the clock network, which the 678 cloned clock gates enlarge (R04 without them: 28.8 mW). No power target is set, so this is noted and not a pending row.
 
-Synthesis is back to array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (R07 record). The figures above come from commit 432a138 (flow) and f1354ba (views and pending rows), R07. A later commit adds the ECO's SRAM output buffer, which no full run has used. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
+Release 1.0 is commit c29a72d, built as run R08: its views are in `views/`, and its GDS, netlist, SPEF and SDC are `make views` outputs of that build. `signoff run signoff/prd.toml --release` on R08's build printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`. The release bars fail on the open mutants alone (83.3% against 85%); the hand-off goes on from R08's routed database, with the mutants listed as open.
+
+Synthesis uses array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (R07 record). The figures above come from commit 0d4e90c (flow) and c29a72d (views and pending rows), R08, read from the sign-off folders of its two runs; `runs/signoff.csv` is written by the `--record` run when it ends, and at this commit still holds R07's figures. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
 
 ## Building and testing
 
