@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R08 is a clean clone of the repository on a build folder that started empty, at eight threads, whose flow stages ran with the inputs of commit 0d4e90c: R07's flow with two more steps in the ECO, useful skew at the clock gates of endpoints that sizing leaves short, and a buffer at every SRAM output within 10% of its capacitance limit ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Its stages up to routing came out byte for byte equal to R07's. After `make finish` the project's checks, reports and views ran by their make targets, the views and pending rows were committed (c29a72d) and pulled into the clone, and `signoff run signoff/prd.toml -j 14 --record`, the last step of `make signoff`, ran every check in one run. When this was committed it had passed every check but two: the mutants are open under their pending row, and drc was still running the longest of its eight decks (`extra0`, the kit's extra rules, single-threaded since 05:09), the other seven having ended without a marker. `signoff run signoff/prd.toml --release` on the same build, with its own output folder, printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`; at a release of over 10,000 cells its drc runs the kit's front, back and wells decks and not the extra rules, and passed. **The block is not signed off**: the mutants miss their bar (25 of 30 against 26) after four different attempts, and stay in `signoff/pending` with their reasons.
+Figures come from the runs named in the last column. R08 is a clean clone of the repository on a build folder that started empty, at eight threads, whose flow stages ran with the inputs of commit 0d4e90c: R07's flow with two more steps in the ECO, useful skew at the clock gates of endpoints that sizing leaves short, and a buffer at every SRAM output within 10% of its capacitance limit ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Its stages up to routing came out byte for byte equal to R07's. After `make finish` the project's checks, reports and views ran by their make targets, the views and pending rows were committed (c29a72d) and pulled into the clone, and `signoff run signoff/prd.toml -j 14 --record`, the last step of `make signoff`, ran every check in one run. It printed `SIGNOFF OPEN prd (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record`: every check passed but the mutants, which are open under their pending row, and drc's eight decks, the kit's extra rules among them, ended without a marker after 2 hours (``record`` is not applicable because the clone lies outside the folder that holds the locked limits). `signoff run signoff/prd.toml --release` on the same build, with its own output folder, printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`; at a release of over 10,000 cells its drc runs the kit's front, back and wells decks and not the extra rules, and passed. **The block is not signed off**: the mutants miss their bar (25 of 30 against 26) after four different attempts, and stay in `signoff/pending` with their reasons.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Figures come from the runs named in the last column. R08 is a clean clone of the
 | Crossings | every scheme's structure | pass, every scheme's structure; scan chain 3 ends on `bridge_rdata[18]` | R08, `signoff` crossings |
 | Netlist against RTL | proved or simulated equal | pass (6 of 6 items); equiv against the synthesized netlist and the 24 gate-level bench runs pass | R08, `signoff` rtl, equiv and gatesim |
 | Power, static IR drop | 2% per rail | 36.40 mW at the typical corner on the workload run, 18.28 mW of it in the clock network; static drop 0.097% (1.16 mV) | R08, `signoff` power and ir |
-| DRC, LVS | clean | LVS clean (10 of 10 items); DRC: no marker in the release run's three decks, nor in seven of the eight decks of the `--record` run, whose `extra0` deck had not ended at this commit | R08 `signoff` drc and lvs |
+| DRC, LVS | clean | DRC clean, the eight decks of the `--record` run, the kit's extra rules included, and the three of the release run, no marker; LVS clean (10 of 10 items) | R08 `signoff` drc and lvs |
 | Coverage | 90% of lines and branches | 99.06% of lines, 97.37% of branches | R08 `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), control 19 of 20: the same five survivors as R07 | R08 `signoff` mutants, open item |
 
@@ -46,7 +46,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
 
 Release 1.0 is commit c29a72d, built as run R08: its views are in `views/`, and its GDS, netlist, SPEF and SDC are `make views` outputs of that build. `signoff run signoff/prd.toml --release` on R08's build printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`. The release bars fail on the open mutants alone (83.3% against 85%); the hand-off goes on from R08's routed database, with the mutants listed as open.
 
-Synthesis uses array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (R07 record). The figures above come from commit 0d4e90c (flow) and c29a72d (views and pending rows), R08, read from the sign-off folders of its two runs; `runs/signoff.csv` is written by the `--record` run when it ends, and at this commit still holds R07's figures. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
+Synthesis uses array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (R07 record). The figures above come from commit 0d4e90c (flow) and c29a72d (views and pending rows), R08, and `runs/signoff.csv` holds the figures that its `--record` run wrote. The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
 
 ## Building and testing
 
