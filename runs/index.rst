@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run that ended, R07 (every check but DRC); R08's ``--record`` run writes it when its last DRC deck ends.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R08 (every check in one run).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - +0.055
      - 0
-     - LVS clean, DRC see record
+     - DRC and LVS clean
      - 1,261,032
    * - :doc:`r08_useful_skew`
      - c29a72d

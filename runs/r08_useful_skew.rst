@@ -141,7 +141,9 @@ The largest port register deviation from its interface's mean is 0.233 ns at the
 Sign-off
 ========
 
-After the finish stage the project's checks, the stall and clock reports and the hand-off views ran by their make targets in the clone (``make check-floorplan scan-shift xcheck stall-report clock-report views``, all passed). ``signoff run signoff/prd.toml --only slack,clocks,electrical`` with its own output folder then failed only on the two pending rows of R07's setup and electrical items, under which nothing failed any more. The LEF and Liberty of R08 were committed to ``views/`` with the pending rows without those two (c29a72d) and pulled into the clone, and ``signoff run signoff/prd.toml -j 14 --record``, the last step of ``make signoff``, ran every check in one run on the same build. When this record was written it had passed every check but mutants (open) and drc (not ended).
+After the finish stage the project's checks, the stall and clock reports and the hand-off views ran by their make targets in the clone (``make check-floorplan scan-shift xcheck stall-report clock-report views``, all passed). ``signoff run signoff/prd.toml --only slack,clocks,electrical`` with its own output folder then failed only on the two pending rows of R07's setup and electrical items, under which nothing failed any more. The LEF and Liberty of R08 were committed to ``views/`` with the pending rows without those two (c29a72d) and pulled into the clone, and ``signoff run signoff/prd.toml -j 14 --record``, the last step of ``make signoff``, ran every check in one run on the same build. It printed::
+
+    SIGNOFF OPEN prd (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record
 
 ``lock`` is not applicable because the clone lies outside the folder that holds the locked limits. The check runs in CI on the main checkout.
 
@@ -176,8 +178,8 @@ After the finish stage the project's checks, the stall and clock reports and the
      - pass
      - 10 of 10 items; the SRAMs are black boxes
    * - drc
-     - not ended
-     - seven of the eight decks ended without a marker (front, back, wells, extra1 to extra5); extra0 had not ended when this record was written
+     - pass
+     - all eight decks of the kit's deck without a marker, the extra rules included, after 7,332 s (``extra0``, single-threaded, took about two hours); density was not checked
    * - mutants
      - open
      - 25 of 30 (83.3%), control 19 of 20, the same survivors as R07; the pending row stands
