@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R08 is a clean clone of the repository on a build folder that started empty, at eight threads, whose flow stages ran with the inputs of commit 0d4e90c: R07's flow with two more steps in the ECO, useful skew at the clock gates of endpoints that sizing leaves short, and a buffer at every SRAM output within 10% of its capacitance limit ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Its stages up to routing came out byte for byte equal to R07's. After `make finish` the project's checks, reports and views ran by their make targets, the views and pending rows were committed (c29a72d) and pulled into the clone, and `signoff run signoff/prd.toml -j 14 --record`, the last step of `make signoff`, ran every check in one run. It printed `SIGNOFF OPEN prd (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record`: every check passed but the mutants, which are open under their pending row, and drc's eight decks, the kit's extra rules among them, ended without a marker after 2 hours (``record`` is not applicable because the clone lies outside the folder that holds the locked limits). `signoff run signoff/prd.toml --release` on the same build, with its own output folder, printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`; at a release of over 10,000 cells its drc runs the kit's front, back and wells decks and not the extra rules, and passed. **The block is not signed off**: the mutants miss their bar (25 of 30 against 26) after four different attempts, and stay in `signoff/pending` with their reasons.
+Figures come from the runs named in the last column. R08 is a clean clone of the repository on a build folder that started empty, at eight threads, whose flow stages ran with the inputs of commit 0d4e90c: R07's flow with two more steps in the ECO, useful skew at the clock gates of endpoints that sizing leaves short, and a buffer at every SRAM output within 10% of its capacitance limit ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Its stages up to routing came out byte for byte equal to R07's. After `make finish` the project's checks, reports and views ran by their make targets, the views and pending rows were committed (c29a72d) and pulled into the clone, and `signoff run signoff/prd.toml -j 14 --record`, the last step of `make signoff`, ran every check in one run. It printed `SIGNOFF OPEN prd (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record`: every check passed but the mutants, which are open under their pending row, and drc's eight decks, the kit's extra rules among them, ended without a marker after 2 hours (`record` is not applicable because the clone lies outside the folder that holds the locked limits). `signoff run signoff/prd.toml --release` on the same build, with its own output folder, printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`; at a release of over 10,000 cells its drc runs the kit's front, back and wells decks and not the extra rules, and passed. **The block is not signed off**: the mutants miss their bar (25 of 30 against 26) after four different attempts, and stay in `signoff/pending` with their reasons.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
