@@ -22,6 +22,14 @@ def read_corner(path):
                 "late_port": words[9],
                 "registers": int(words[11]),
             }
+        elif words[0] == "spread":
+            if len(words) != 10 or [words[2], words[5], words[8]] != ["earliest", "latest", "registers"]:
+                raise SystemExit(f"{path}: unexpected line: {line}")
+            found.setdefault("spread", {})[words[1]] = {
+                "earliest": float(words[3]),
+                "latest": float(words[6]),
+                "registers": int(words[9]),
+            }
         else:
             raise SystemExit(f"{path}: unexpected line: {line}")
     for key in ("database", "parasitics"):
@@ -45,8 +53,8 @@ def main():
             "",
         ]
     lines += [".. list-table::", "   :header-rows: 1", ""]
-    headings = ["Clock", "Corner", "Mean arrival (ns)", "Port registers (ns)",
-                "Largest offset from the mean (ns)", "Port"]
+    headings = ["Clock", "Corner", "Mean arrival (ns)", "All registers (ns)", "Skew (ns)",
+                "Port registers (ns)", "Largest offset from the mean (ns)", "Port"]
     lines.append("   * - " + headings[0])
     lines += ["     - " + heading for heading in headings[1:]]
     for clock in ("core_clk", "apb_clk"):
@@ -54,6 +62,9 @@ def main():
             figures = corners[corner]["clocks"].get(clock)
             if figures is None:
                 raise SystemExit(f"prd_{corner}_clocks.txt has no line for {clock}")
+            spread = corners[corner].get("spread", {}).get(clock)
+            if spread is None:
+                raise SystemExit(f"prd_{corner}_clocks.txt has no spread line for {clock}")
             early = figures["mean"] - figures["earliest"]
             late = figures["latest"] - figures["mean"]
             offset, port = (late, figures["late_port"]) if late >= early else (-early, figures["early_port"])
@@ -61,6 +72,8 @@ def main():
             lines += [
                 f"     - {corner}",
                 f"     - {figures['mean']:.3f}",
+                f"     - {spread['earliest']:.3f} to {spread['latest']:.3f} ({spread['registers']:,})",
+                f"     - {spread['latest'] - spread['earliest']:.3f}",
                 f"     - {figures['earliest']:.3f} to {figures['latest']:.3f}",
                 f"     - {offset:+.3f}",
                 f"     - ``{port}``",

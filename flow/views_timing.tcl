@@ -84,7 +84,7 @@ puts -nonewline $stream $model
 close $stream
 file delete $views_dir/prd_$corner.lib.new
 
-# clock arrival at the port registers against the mean of all registers
+# clock arrival at the port registers against the mean of all registers, and the spread of all registers
 # scan_en and test_mode reach every scan flop and clock gate, and the resets are bounded without
 # clock latency, so these ports have no port registers here.
 source /opt/signoff/sdc.tcl
@@ -129,6 +129,22 @@ foreach clock {core_clk apb_clk} {
     lassign [lindex $arrivals end] latest late_port late_pin
     puts $stream [format "clock %s mean %.3f earliest %.3f %s latest %.3f %s registers %d" \
         $clock $mean $earliest $early_port $latest $late_port [llength $arrivals]]
+
+    # insertion delay and skew over every register of the clock, the set whose mean the budgets use
+    lassign [::clock_arrival::measure $clock] name register_pins means
+    set spread {}
+    dict for {pin corners} $register_pins {
+        if {[dict size $corners] != 1} { error "[get_full_name $pin] has arrivals at [dict size $corners] corners, not one" }
+        lappend spread [list [sta::time_sta_ui [lindex [dict values $corners] 0]] [get_full_name $pin]]
+    }
+    if {![llength $spread]} { error "$clock has no register arrivals" }
+    set spread [lsort -real -index 0 $spread]
+    lassign [lindex $spread 0] first first_pin
+    lassign [lindex $spread end] last last_pin
+    puts $stream [format "spread %s earliest %.3f %s latest %.3f %s registers %d" \
+        $clock $first $first_pin $last $last_pin [llength $spread]]
+    puts [format "%s %s: %d registers from %.3f ns (%s) to %.3f ns (%s)" \
+        $corner $clock [llength $spread] $first $first_pin $last $last_pin]
     puts [format "%s %s: mean arrival %.3f ns, port registers %.3f ns (%s) to %.3f ns (%s)" \
         $corner $clock $mean $earliest $early_pin $latest $late_pin]
 }
