@@ -188,6 +188,45 @@ puts "eco skew: [dict size $short] clock gates over short endpoints, $skew_buffe
 repair_timing -hold -hold_margin 0.05
 report_stage eco_skew
 
+# Long last wires. Sizing and useful skew cannot mend an endpoint whose data pin hangs on a long
+# wire from a cell that has no stronger size: in R10 the lane array's lane_value registers, placed
+# toward their readers, were fed by a21oi_2 cells over 400 um away (lane_value[1]: 0.159 pF and
+# 1.04 ns of slew at D, 0.81 ns in the a21oi_2), -0.334 ns after sizing, and the run ended at
+# -0.041 ns after useful skew. Each such pin on a path still short of the setup margin moves, with
+# its wire, behind a buf_8 placed beside the driver; the driver's other loads stay where they are.
+# Buffers and inverters as drivers are left alone. This session goes on rating the driver on its
+# old extracted wire, so it reads these paths a buffer's delay worse than before until the
+# extraction of the finished database (R10 trial: -0.334 ns became -0.495 ns here), and no later
+# step of the ECO repairs setup on that reading.
+set repeat_min_um 150.0
+set far [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $skew_setup_margin -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} continue
+    set from [$driver getBBox]
+    set to [$iterm getBBox]
+    set length [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / 1000.0}]
+    if {$length < $repeat_min_um} continue
+    dict lappend far [$net getName] $pin
+}
+set repeaters 0
+dict for {name pins} $far {
+    set box [[[$block findNet $name] getFirstOutput] getBBox]
+    incr repeaters
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+        -buffer_name repeat_$repeaters -net_name repeatnet_$repeaters
+}
+puts "eco repeaters: $repeaters buffers beside drivers of long wires to short endpoints, [load_new_nets $connected $wire_cap_per_um] new nets given wire capacitance"
+report_stage eco_repeat
+
 # repair_design rates slew on its own wire estimates in this session (EST-0027), and R06's finished
 # database still had 13 pins over their slew limit behind single-drive cells. Each driver of a pin
 # over its slew or capacitance limit on the extracted wires is given the next drive strength.
@@ -290,6 +329,25 @@ foreach name [lsort -unique [concat [limit_violators] $near_limit]] {
         -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
 }
 puts "eco limits: $buffered drivers buffered, [load_new_nets $connected $wire_cap_per_um] new nets given wire capacitance"
+
+# An input over its slew limit, or an SRAM input at 90% of it, whose driver had no stronger size
+# gets a buf_4 beside the pin, which takes the pin off the long wire; the driver keeps its wire,
+# now ending at the buffer, so this session's reading of it stays right. In R10 a hold delay cell
+# (dlygate4sd3_1, which has no stronger size) 250 um from u_ref drove A_DIN[32] at 0.6255 ns
+# against 0.5952 ns, and the steps above buffer only drivers' own pins.
+set relieved 0
+foreach name [lsort -unique [concat [limit_violators] [sram_inputs_near_limit]]] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] eq "INF"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    incr relieved
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+        -buffer_name slewbuf_$relieved -net_name slewnet_$relieved
+}
+puts "eco limits: $relieved inputs given a buffer beside them, [load_new_nets $connected $wire_cap_per_um] new nets given wire capacitance"
 report_stage eco_limits
 
 set locked {}
