@@ -376,3 +376,39 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC (862 rules, in its own run) and LVS clean
      - 1,101,145
+   * - :doc:`r10_eco_closure`
+     - d422d1d (clock tree on), ECO of cd0a863
+     - routed, extracted, before the ECO
+     - -0.833
+     - -15.28
+     - +0.057
+     - 0
+     - 0 router markers
+     - -
+   * - :doc:`r10_eco_closure`
+     - d422d1d, ECO of cd0a863
+     - ``signoff`` of placement, routing, antenna, power, ir, parasitics, slack, clocks and electrical
+     - -0.0415
+     - -0.041
+     - +0.0437
+     - 0
+     - electrical failed (``A_DIN[32]`` of ``u_ref``)
+     - 1,101,600
+   * - :doc:`r10_eco_closure`
+     - R10's route, ECO trial R10b
+     - ``signoff`` of parasitics, slack, electrical and clocks
+     - +0.0513
+     - 0
+     - +0.0440
+     - 0
+     - electrical failed (``A_DIN[32]`` of ``u_ref``)
+     - -
+   * - :doc:`r10_eco_closure`
+     - R10's route, ECO of ada9323 (R10c)
+     - ``signoff`` of every check but drc, rebuilt and record; drc in its own run
+     - +0.0510
+     - 0
+     - +0.0437
+     - 0
+     - LVS clean; DRC see record
+     - 1,101,653
