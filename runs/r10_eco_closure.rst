@@ -9,6 +9,11 @@ R10 is ``make finish`` at eight threads in a clone of the repository whose build
 
 After R10c's finish stage the project's checks, reports and views ran by their make targets in R10c's clone, and ``signoff run signoff/prd.toml -j 8`` of every check but ``drc``, ``rebuilt`` and ``record``. ``drc`` ran in a run of its own (``--only drc``, own output folder). The clone has no locked copy beside it, so sign-off's ``lock`` read N/A there; the release run is to be made where it has one.
 
+R09c: the ECO without buf_1, on R09's routed database
+=====================================================
+
+Before R10 reached its ECO, the ECO of f44b18b (no ``buf_1`` in its repairs, the same as d422d1d's) ran on R09's ``route.odb`` in a copy of R09's build at six threads, by hand (R09c), then the finish stage, then ``signoff run --only parasitics,slack,clocks,electrical,routing,antenna,power,placement``. Slack and electrical failed only on their pending rows (``nothing fails under the pending row``): setup +0.029 ns, hold +0.0513 ns, and the two ``A_DIN`` pins of ``u_hist1`` under their limit. The ECO took 46 minutes at six threads.
+
 R10: what the flow after R09 gave
 =================================
 
