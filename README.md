@@ -40,7 +40,7 @@ DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing
 
 ## Status
 
-Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08 and R10c; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes and of 2f7a9cc in 15.5 minutes; release 1.0, whose views stay in its commit; the integration notes ([doc/integration.rst](doc/integration.rst)), now with R10c's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09 and R10c; setup and the electrical limits, which R09 missed and R10c meets; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
+Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08 and R10c; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes, of 2f7a9cc in 15.5 minutes and of c897cdc in 15 minutes; release 1.0, whose views stay in its commit; the integration notes ([doc/integration.rst](doc/integration.rst)), now with R10c's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09 and R10c; setup and the electrical limits, which R09 missed and R10c meets; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
 
 Open:
 
