@@ -410,5 +410,5 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - +0.0437
      - 0
-     - LVS clean; DRC see record
+     - DRC (862 rules, in its own run) and LVS clean
      - 1,101,653

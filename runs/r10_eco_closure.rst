@@ -144,4 +144,15 @@ The floorplan check, the scan shift simulation and the four-state check passed. 
 DRC
 ===
 
-DRC ran in its own run on R10c's GDS, started with the other checks.
+DRC ran in a run of its own on R10c's GDS, beside the other checks, and passed::
+
+    PASS  drc          3 of 3 items passed, 4756 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 of the kit's rules, its extra rules among them, in 79 minutes, and left no marker (``drc_violations`` 0). The GDS held every shape of the database.
+
+Views and repeatability
+=======================
+
+After the views were committed (05e19c3), ``signoff run --only rebuilt`` on R10c's build passed (4 of 4 items): the committed LEF and three Liberty models equal the ones ``make views`` built from R10c. ``make place`` in a fresh clone of ec1b32f, on an empty build folder at eight threads, gave a synthesized netlist and a placed database byte-equal to R10's. The stages after placement were not repeated from a clean clone; the release run will.

@@ -32,7 +32,7 @@ Release 1.0 is commit c29a72d, built as run R08 ([runs/r08_useful_skew.rst](runs
 | Crossings | every scheme's structure | pass | pass | `signoff` crossings |
 | Netlist against RTL | proved or simulated equal | pass | pass (rtl, equiv, 24 gate-level runs) | `signoff` rtl, equiv, gatesim |
 | Static IR drop | 2% per rail | 0.097% (1.16 mV) | 0.0965% (1.158 mV) | `signoff` ir |
-| DRC, LVS | clean | DRC clean (eight decks, and the release run's three), LVS clean | LVS clean; DRC in its own run, see the R10 record | `signoff` drc and lvs |
+| DRC, LVS | clean | DRC clean (eight decks, and the release run's three), LVS clean | DRC clean (862 rules, the kit's extra rules included, in a run of its own), LVS clean | `signoff` drc and lvs |
 | Coverage | 90% of lines and branches | 99.06% of lines, 97.37% of branches | the same | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control 19 of 20 | the same five survivors | `signoff` mutants, open item |
 
