@@ -53,14 +53,14 @@ The supply pins are the block's TopMetal1 straps, which run the full height of t
 
 The chip's TopMetal2 grid must cross the block east to west and join each strap it crosses with TopVia2. The block draws nothing on TopVia2 or TopMetal2.
 
-The specification allows a static IR drop of 2% per rail, and the drop in the chip grid to the block's pins adds to the block's own. Run R10c, whose views are the ones in ``views/``, measured 25.96 mW for the block on the workload run at the typical corner: 7.93 mW in the clock network, 9.68 mW in the registers, 5.95 mW in the logic and 2.40 mW in the six SRAMs, 0.017 mW of it leakage, without glitch power. Its static drop was 0.0965% (1.158 mV) on the worse rail, fed over all its TopMetal1 pins, so of the 2% the chip grid may take 1.9% (22.8 mV at 1.2 V) to the block's supply pins. The SRAM figures rest on the kit's Liberty models and are estimates. Release 1.0 (run R08) read 36.40 mW, 18.28 mW of it clock, and 0.097%.
+The specification allows a static IR drop of 2% per rail, and the drop in the chip grid to the block's pins adds to the block's own. Release 1.1 (run R11, whose final database came out byte-equal to that of run R10c, from which ``views/`` were written) measured 25.96 mW for the block on the workload run at the typical corner: 7.93 mW in the clock network, 9.68 mW in the registers, 5.95 mW in the logic and 2.40 mW in the six SRAMs, 0.017 mW of it leakage, without glitch power. Its static drop was 0.0965% (1.158 mV) on the worse rail, fed over all its TopMetal1 pins, so of the 2% the chip grid may take 1.9% (22.8 mV at 1.2 V) to the block's supply pins. The SRAM figures rest on the kit's Liberty models and are estimates. Release 1.0 (run R08) read 36.40 mW, 18.28 mW of it clock, and 0.097%.
 
 Clocks
 ======
 
 ``core_clk`` (8.51 ns) enters on the north edge above the gap between the macro columns, and ``apb_clk`` (20 ns) on the north edge of the east column. The two clocks are asynchronous and may come from unrelated sources. In the ``shift`` mode both clock ports carry the scan clock at 40 ns.
 
-The port budgets count from the mean clock arrival at the block's registers, so the top must clock the neighbours' port registers against that mean arrival at each corner. Each clock pin is a single sink to the top's clock tree, and the timing models carry the block's insertion delay inside their arcs, so the top must bring each clock to the block's pin earlier than to the neighbours' port registers by about the mean arrival. The clock pins of the models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and latest arrival inside the block, which a clock tree builder can take as the pin's insertion delay. The table gives that mean for each clock and corner, the insertion delay at every register of the clock (earliest to latest, with their number) and its skew, the range of the registers at the ports, and the port register furthest from the mean. These arrivals are the timing models' own: extracted parasitics of the corner, no driving cell on the clock pin and no derate, so the top's tree adds its own driver and on-chip variation. Sign-off allows the ``core_clk`` port registers 0.5 ns from the mean. Run R04 missed this by 0.020 ns on ``fft_out_tlast`` (0.520 ns), and run R06 met it at every corner. ``make views`` writes the figures and ``make views-doc`` this table, here from the final database of run R10c. The register clock skew of about 0.87 ns at the slow corner is the block's own, from the gated branches and the useful skew of its ECO; only the port registers' spread and the mean arrival matter to the top.
+The port budgets count from the mean clock arrival at the block's registers, so the top must clock the neighbours' port registers against that mean arrival at each corner. Each clock pin is a single sink to the top's clock tree, and the timing models carry the block's insertion delay inside their arcs, so the top must bring each clock to the block's pin earlier than to the neighbours' port registers by about the mean arrival. The clock pins of the models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and latest arrival inside the block, which a clock tree builder can take as the pin's insertion delay. The table gives that mean for each clock and corner, the insertion delay at every register of the clock (earliest to latest, with their number) and its skew, the range of the registers at the ports, and the port register furthest from the mean. These arrivals are the timing models' own: extracted parasitics of the corner, no driving cell on the clock pin and no derate, so the top's tree adds its own driver and on-chip variation. Sign-off allows the ``core_clk`` port registers 0.5 ns from the mean. Run R04 missed this by 0.020 ns on ``fft_out_tlast`` (0.520 ns), and run R06 met it at every corner. ``make views`` writes the figures and ``make views-doc`` this table, here from the final database of run R10c, which release 1.1 (run R11) rebuilt byte for byte. The register clock skew of about 0.87 ns at the slow corner is the block's own, from the gated branches and the useful skew of its ECO; only the port registers' spread and the mean arrival matter to the top.
 
 .. include:: integration_clocks.inc
 
@@ -162,4 +162,4 @@ The tester shifts at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` held high
 Antennas
 ========
 
-OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver. Inside the block, sign-off's antenna check found no violation in runs R04, R06, R07, R08, R09 and R10c.
+OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver. Inside the block, sign-off's antenna check found no violation in runs R04, R06, R07, R08, R09, R10c and R11 (release 1.1).

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R08 (every check in one run). R09 ran without ``--record``.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R11 (release 1.1, every check in one run); R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -411,4 +411,13 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - +0.0437
      - 0
      - DRC (862 rules, in its own run) and LVS clean
+     - 1,101,653
+   * - :doc:`r11_release`
+     - d36b738, release 1.1
+     - ``make signoff`` from a clean clone, then ``signoff run --release``: FAIL on the mutants alone
+     - +0.0510
+     - 0
+     - +0.0437
+     - 0
+     - DRC (862 rules, and the release's three decks) and LVS clean
      - 1,101,653

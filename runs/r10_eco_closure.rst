@@ -155,4 +155,4 @@ It ran 862 of the kit's rules, its extra rules among them, in 79 minutes, and le
 Views and repeatability
 =======================
 
-After the views were committed (05e19c3), ``signoff run --only rebuilt`` on R10c's build passed (4 of 4 items): the committed LEF and three Liberty models equal the ones ``make views`` built from R10c. ``make place`` in a fresh clone of ec1b32f, on an empty build folder at eight threads, gave a synthesized netlist and a placed database byte-equal to R10's. The stages after placement were not repeated from a clean clone; the release run will.
+After the views were committed (05e19c3), ``signoff run --only rebuilt`` on R10c's build passed (4 of 4 items): the committed LEF and three Liberty models equal the ones ``make views`` built from R10c. ``make place`` in a fresh clone of ec1b32f, on an empty build folder at eight threads, gave a synthesized netlist and a placed database byte-equal to R10's. The stages after placement were not repeated from a clean clone then; the release run R11 (:doc:`r11_release`) repeated every stage from a clean clone of d36b738, and its databases came out byte-equal to R10c's.

@@ -6,9 +6,9 @@
 
 ## Targets and results
 
-Release 1.0 is commit c29a72d, built as run R08 ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Release 1.1 takes back the clock power and area that R05 to R08 added, without losing a closed check. R09 was the first full run of that flow ([runs/r09_clock_power.rst](runs/r09_clock_power.rst)): clock gates cloned only where an enable needs it, smaller root, delay and leaf buffers, shared ties, SRAM capture registers at the pin strip, and global-route estimates fitted to the extraction, each judged first in trials on R08's databases ([runs/r09_clock_trials.rst](runs/r09_clock_trials.rst)). R10c closed what R09 missed ([runs/r10_eco_closure.rst](runs/r10_eco_closure.rst)): its build is what `make finish` gives at ada9323 (R10's stages to the route, then the ECO and finish stages of ada9323 at eight threads), and its views are the ones committed in `views/`. R10c ran the project's checks by their make targets and `signoff run` of every check but `drc`, `rebuilt` and `record`, with `drc` in a run of its own. R10c is not a release: release 1.1 is `make signoff` from a clean checkout of a commit that holds R10c's views, and has not been made. **The block is not signed off**: R08's release run failed on the mutants alone (25 of 30 against 26), which stay open after four attempts.
+Release 1.0 is commit c29a72d, built as run R08 ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Release 1.1 takes back the clock power and area that R05 to R08 added, without losing a closed check. R09 was the first full run of that flow ([runs/r09_clock_power.rst](runs/r09_clock_power.rst)): clock gates cloned only where an enable needs it, smaller root, delay and leaf buffers, shared ties, SRAM capture registers at the pin strip, and global-route estimates fitted to the extraction, each judged first in trials on R08's databases ([runs/r09_clock_trials.rst](runs/r09_clock_trials.rst)). R10c closed what R09 missed ([runs/r10_eco_closure.rst](runs/r10_eco_closure.rst)), and its views were committed. Release 1.1 is commit d36b738, built as run R11 ([runs/r11_release.rst](runs/r11_release.rst)): `make signoff` as one command in a clean clone on an empty build folder at eight threads (3 hours 27 minutes), which printed `SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`, then `signoff run signoff/prd.toml --release` on the same build, which printed `SIGNOFF FAIL prd (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults`. Every stage's database of R11 came out byte-equal to R10c's, so the committed views are the release's. **The block is not signed off**: both release runs failed on the mutants alone (25 of 30 against 26), which stay open after four attempts.
 
-| Target | Limit | 1.0 (R08, c29a72d) | R10c (flow of ada9323, views committed for 1.1) | Source |
+| Target | Limit | 1.0 (R08, c29a72d) | 1.1 (R11, d36b738) | Source |
 |---|---|---|---|---|
 | core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | +0.0305 ns, 0 failing endpoints | +0.0510 ns, 0 failing endpoints; typical +1.512, fast +1.702 ns | `signoff` slack |
 | Stall group | setup met at the slow corner | +0.620 ns over all 2,008 endpoints that the stall reaches | +0.802 ns over all 1,420 endpoints (133 gates, 6 `A_MEN`, 1,281 register inputs) | `make stall-report` |
@@ -32,24 +32,25 @@ Release 1.0 is commit c29a72d, built as run R08 ([runs/r08_useful_skew.rst](runs
 | Crossings | every scheme's structure | pass | pass | `signoff` crossings |
 | Netlist against RTL | proved or simulated equal | pass | pass (rtl, equiv, 24 gate-level runs) | `signoff` rtl, equiv, gatesim |
 | Static IR drop | 2% per rail | 0.097% (1.16 mV) | 0.0965% (1.158 mV) | `signoff` ir |
-| DRC, LVS | clean | DRC clean (eight decks, and the release run's three), LVS clean | DRC clean (862 rules, the kit's extra rules included, in a run of its own), LVS clean | `signoff` drc and lvs |
+| DRC, LVS | clean | DRC clean (eight decks, and the release run's three), LVS clean | DRC clean (862 rules with the kit's extra rules in `make signoff`, and the release run's three decks), LVS clean | `signoff` drc and lvs |
 | Coverage | 90% of lines and branches | 99.06% of lines, 97.37% of branches | the same | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control 19 of 20 | the same five survivors | `signoff` mutants, open item |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control 19 of 20 | 25 of 30, control 19 of 20, the same five survivors | `signoff` mutants, open item |
 
-DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing about the macros' insides. Power and IR drop are at the typical corner with the workload run's activity, without glitch power; the SRAMs' share rests on the kit's Liberty models and is an estimate. The clock breakdown (`make power-report`) is in [runs/r08_breakdown.rst](runs/r08_breakdown.rst) for R08 and in the R09 and R10 records.
+DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing about the macros' insides. Power and IR drop are at the typical corner with the workload run's activity, without glitch power; the SRAMs' share rests on the kit's Liberty models and is an estimate. The clock breakdown (`make power-report`) is in [runs/r08_breakdown.rst](runs/r08_breakdown.rst) for R08 and in the R09 and R10 records; R10c's breakdown is the release's, since R11's layout equals it.
 
 ## Status
 
-Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08 and R10c; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes, of 2f7a9cc in 15.5 minutes and of c897cdc in 15 minutes; release 1.0, whose views stay in its commit; the integration notes ([doc/integration.rst](doc/integration.rst)), now with R10c's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09 and R10c; setup and the electrical limits, which R09 missed and R10c meets; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
+Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08, R10c and R11; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes, of 2f7a9cc in 15.5 minutes, of c897cdc in 15 minutes and of d36b738, release 1.1, in 15 minutes; release 1.0, whose views stay in its commit; release 1.1 (R11), with every check passing but the mutants; the integration notes ([doc/integration.rst](doc/integration.rst)), with release 1.1's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09, R10c and R11; setup and the electrical limits, which R09 missed and R10c and R11 meet; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
 
 Open:
 
 * Mutants: 25 of 30 against 26 (`signoff/pending`). None of the five survivors shows at the ports under any input the block accepts within a run the bench can afford, and the bench's twelve runs take 39.5 s of the 40 s allowed. A fourth attempt bound a checker for the specification's rule that `A_REN` and `A_WEN` are never high together onto the SRAM's pins; sign-off's design check rejects that as a reach inside the design (`bench/inside`). This target has been missed by four different attempts and stays open with its reasons.
-* Release 1.1 has not been made. `views/` and the integration notes hold R10c's views and figures; the release is `make signoff` from a clean checkout of a commit that holds them, on an empty build folder, then `signoff run signoff/prd.toml --release` on its build. Sign-off's `lock` check compares with a locked copy beside the checkout, so the release checkout must be made where that copy is.
 * The ECO's session reads a path through a new long-wire buffer a buffer's delay worse than it is (the driver keeps its extracted wire until the next extraction): R10c's ECO read -0.222 ns where its finished database read +0.051 ns. No later ECO step repairs on that reading, but the figures of `eco_repeat` and `eco_limits` are pessimistic for those paths.
 * The ECO's detailed route still walks the whole die in its first two iterations, about 3 minutes each, for some 130 nets.
 
-Release 1.0 is commit c29a72d. It rebuilds from that commit with `make signoff` on an empty build folder; a clean checkout of 4aad6c7, whose flow inputs equal c29a72d's, took five hours at the default eight threads. `signoff run signoff/prd.toml --release` on R08's build printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`, and `runs/signoff.csv` holds the figures of R08's `--record` run.
+Release 1.0 is commit c29a72d. It rebuilds from that commit with `make signoff` on an empty build folder; a clean checkout of 4aad6c7, whose flow inputs equal c29a72d's, took five hours at the default eight threads. `signoff run signoff/prd.toml --release` on R08's build printed `SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults`.
+
+Release 1.1 is commit d36b738. It rebuilds from that commit the same way, in a checkout beside the locked copy of the limits and testbench, since sign-off's `lock` check compares with that copy (elsewhere it reads N/A). `runs/signoff.csv` holds the figures of R11's `--record` run.
 
 Synthesis uses array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (R07 record). The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in [doc/plan.rst](doc/plan.rst) (Area and outline).
 
@@ -59,7 +60,7 @@ The test command, which CI runs, is
 
     make -j 4 ci
 
-It regenerates the test cases and compares them with `tests/cases/`, runs `signoff run signoff/prd.toml --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation, the last two also on damaged inputs. `make signoff` rebuilds everything to GDS, runs the project's own checks, the stall and clock reports (`make stall-report clock-report`, each with a `-test` target that runs it on bad inputs) and the hand-off views (`make views`), then every `signoff` check in both modes, and records the figures in `runs/signoff.csv`. `make views-commit` copies the LEF and Liberty of the final database into `views/`, and `make views-doc` writes the tables of the integration notes. It takes about five hours at eight threads, two of them in `signoff`, whose DRC decks alone take nearly two. The flow stages are `make synth floorplan pdn place cts route eco finish`, each writing a checkpoint under `build/flow/`, and each redone only when the content of its inputs changes. `make picture` and `make congestion` draw `runs/layout.png` and `runs/congestion.png`. `make power-report` breaks the clock network's power and the cell area of a finished build down on the activity of its sign-off run, `make power-estimate` estimates the power of a database at any stage on such an activity, and `make calibrate-global-route` compares the route stage's estimates with the extraction of a routed database.
+It regenerates the test cases and compares them with `tests/cases/`, runs `signoff run signoff/prd.toml --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation, the last two also on damaged inputs. `make signoff` rebuilds everything to GDS, runs the project's own checks, the stall and clock reports (`make stall-report clock-report`, each with a `-test` target that runs it on bad inputs) and the hand-off views (`make views`), then every `signoff` check in both modes, and records the figures in `runs/signoff.csv`. `make views-commit` copies the LEF and Liberty of the final database into `views/`, and `make views-doc` writes the tables of the integration notes. R11 took 3 hours 27 minutes at eight threads: two hours of flow, 13 minutes of the project's checks and views, and 73 minutes of `signoff`, which its DRC (862 rules) set; a clean checkout of 4aad6c7 (release 1.0's flow) took five hours. The flow stages are `make synth floorplan pdn place cts route eco finish`, each writing a checkpoint under `build/flow/`, and each redone only when the content of its inputs changes. `make picture` and `make congestion` draw `runs/layout.png` and `runs/congestion.png`. `make power-report` breaks the clock network's power and the cell area of a finished build down on the activity of its sign-off run, `make power-estimate` estimates the power of a database at any stage on such an activity, and `make calibrate-global-route` compares the route stage's estimates with the extraction of a routed database.
 
 Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder; every result rebuilds from the committed files.
 
