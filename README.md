@@ -40,7 +40,7 @@ DRC and LVS treat the six SRAMs as black boxes from the kit, so they say nothing
 
 ## Status
 
-Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08, R10c and R11; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes, of 2f7a9cc in 15.5 minutes, of c897cdc in 15 minutes and of d36b738, release 1.1, in 15 minutes; release 1.0, whose views stay in its commit; release 1.1 (R11), with every check passing but the mutants; the integration notes ([doc/integration.rst](doc/integration.rst)), with release 1.1's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09, R10c and R11; setup and the electrical limits, which R09 missed and R10c and R11 meet; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
+Closed: the specification, interfaces and review table, including the six cases of the second review; the bit-exact model and the generated cases; the full RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for; the testbench, whose twelve runs pass on the RTL and on the netlists, and which is now locked; coverage; the constraints of both modes; the flow from synthesis to GDS with an ECO stage; the floorplan check, the scan shift simulation and the four-state check, which pass on R08, R10c and R11; the stall, clock and power reports, each tested on bad inputs; CI (`make -j 4 ci`), which passed from clean clones with an empty HOME, of 752a33f in 16.5 minutes, of e49fb1f in 18 minutes, of 2f7a9cc in 15.5 minutes, of c897cdc in 15 minutes, of d36b738, release 1.1, in 15 minutes and of 34adde9 in 13.5 minutes; release 1.0, whose views stay in its commit; release 1.1 (R11), with every check passing but the mutants; the integration notes ([doc/integration.rst](doc/integration.rst)), with release 1.1's power, IR drop and clock arrivals per corner; the goals of release 1.1 for power, clock power and cell area, met in R09, R10c and R11; setup and the electrical limits, which R09 missed and R10c and R11 meet; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (R10 record).
 
 Open:
 
