@@ -145,6 +145,7 @@ signoff: finish
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # continuous integration, through global placement
@@ -163,11 +164,12 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: cases-check rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+ci: cases-check rtl-signoff eco1-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
 
 # hand-off views and the project's timing reports, each in a file of its own
 include scripts/reports.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # layout picture for the README, from the newest routed or placed database
 .PHONY: picture

@@ -187,7 +187,7 @@ The APB slave answers with at least one wait state: ``apb_pready`` rises one or 
      - 0
      - bits 63:32 of the reference word
 
-CTRL.ENABLE rising from 0 in idle starts the engine. STD and CONT may only be changed together with ENABLE rising, or while idle. Writing ENABLE to 0 while running aborts the acquisition without a record. The engine clears ENABLE itself at the end of an acquisition without CONT and after an error. BUSY is high from ENABLE to the return to idle. ACQ_COUNT counts completed acquisitions, and wraps.
+CTRL.ENABLE rising from 0 in idle starts the engine. STD and CONT may only be changed together with ENABLE rising, or while idle. Writing ENABLE to 0 while running aborts the acquisition, and closes its packet on the result stream with an ERROR record if one is open (see Result records). The engine clears ENABLE itself at the end of an acquisition without CONT and after an error. BUSY is high from ENABLE to the return to idle. ACQ_COUNT counts completed acquisitions, and wraps.
 
 Reference window
 ----------------
@@ -226,9 +226,13 @@ Records are 64 bits on ``res_tdata``. Bits 63:60 give the type. Unused bits are 
      - bits 55:52 S2, bits 50:48 S1, bits 47:32 bits 31:16 of the S2 peak value, bits 31:0 S1 peak value
    * - 15
      - ERROR
-     - bits 3:0 code: 1 sample FIFO overflow, 2 history overrun
+     - bits 3:0 code: 1 sample FIFO overflow, 2 history overrun, 3 software abort
 
 An ATSC acquisition gives TIMING, OFFSET and BSYM 0 to 3, a P1 acquisition TIMING, OFFSET and P1SIG. The last record of each, and every ERROR record, has ``res_tlast`` high. The result output has a two-entry skid buffer behind a registered output.
+
+The records of one acquisition form one packet, which ``res_tlast`` ends. An acquisition that ends early ends its packet with exactly one ERROR record, so the stream can be framed by ``res_tlast`` alone. Codes 1 and 2 come with their STATUS bit and are sent whether or not a record of the acquisition came before. Code 3 is sent when ``CTRL.ENABLE`` is written to 0 after the acquisition's first record has been produced and before its last one has, sets no STATUS bit, and never stands alone: a packet that ends in ERROR 3 holds at least TIMING. A record is produced in the cycle in which the sequencer hands it to the record register, and it reaches the port in order behind every earlier record.
+
+Release 1.1 had no code 3. Its software abort sent no record at all, and left a packet open after TIMING, OFFSET or any BSYM record, or after a P1 OFFSET record.
 
 Where requests meet
 ===================
@@ -256,8 +260,20 @@ Where requests meet
      - the APB access is abandoned; the core completes or ignores it, and the next access after the reset works normally
    * - Core reset while the FFT engine owes bins
      - after the reset, flush frame, every beat discarded up to and including the flush answer
-   * - CTRL.ENABLE written to 0 while running
-     - abort as for an error, without a record
+   * - CTRL.ENABLE written to 0 while running, after the first record has been produced and before the last
+     - abort as for an error, with ERROR record 3 and ``res_tlast``, and no STATUS bit (release 1.1: no record)
+   * - CTRL.ENABLE written to 0 while detection is armed, also in CONT mode between acquisitions
+     - abort without a record, as in release 1.1
+   * - CTRL.ENABLE written to 0 in the cycle in which the first record would be produced
+     - the abort takes precedence: TIMING is not produced, and no record is sent
+   * - CTRL.ENABLE written to 0 while ``res_tready`` is held low with records waiting
+     - the ERROR 3 record is queued behind them and leaves last, with ``res_tlast``; BUSY stays high until it has left
+   * - CTRL.ENABLE written to 0 in the same cycle as a sample FIFO overflow or history overrun
+     - one ERROR record, with the hardware's code (1 or 2) and its STATUS bit, and no ERROR 3
+   * - CTRL.ENABLE written to 1 again before the ERROR 3 record has left
+     - the abort completes and the ERROR record leaves; the engine then starts a new acquisition from idle, whose first record begins a new packet. BUSY stays high throughout and ENABLE stays 1
+   * - CTRL.ENABLE written to 0 after the last record has been produced, before it has left the port
+     - no record: the packet is already closed. The last record leaves as produced
    * - STATUS write with bit 4 or 5 set in the same cycle as the event that sets it
      - the bit stays set
    * - CTRL write in the same cycle as the engine clears ENABLE

@@ -292,12 +292,16 @@ Writing ``CTRL.ENABLE`` to 1 in idle starts the engine: the sample index, fill c
 4. ATSC: for symbol s = 0 to 3, the product pass of symbol s at the found offset, sent as an inverse frame, and its peak. Record BSYM s. For s >= 1, the forward frame of A of symbol s and its bins come first.
 5. P1: differential pass, S1 pattern passes, S2 pattern passes. Record P1SIG.
 
-The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again once the last record has been handed to the result output, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine becomes idle once every record has left the port. The engine starts whenever it is idle with ``CTRL.ENABLE`` high, so a start written during a flush or an abort takes effect when that ends. Writing ``CTRL.ENABLE`` to 0 while running stops the engine as an abort without a record.
+The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again once the last record has been handed to the result output, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine becomes idle once every record has left the port. The engine starts whenever it is idle with ``CTRL.ENABLE`` high, so a start written during a flush or an abort takes effect when that ends. Writing ``CTRL.ENABLE`` to 0 while running is a software abort (see Errors and aborts).
 
 Errors and aborts
 -----------------
 
-An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. Then ``CTRL.ENABLE`` is cleared and the engine is idle. A software abort does the same without the record.
+An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. Then ``CTRL.ENABLE`` is cleared and the engine is idle.
+
+A software abort stops the engine in the same way and sets no STATUS bit. The records of one acquisition form one packet on the result stream, which is open from its first record to its last. A record is produced in the cycle in which the sequencer hands it to the peak unit's record register. If the acquisition has produced a record but not its last one, the abort produces an ERROR record with code 3 and ``res_tlast``, which closes the packet and leaves the port behind every record still waiting there. An abort before the first record (detection armed, also in ``CTRL.CONT`` mode between acquisitions) or after the last record has been produced sends no record. An abort in the cycle in which a record would be produced takes precedence, so that record is not produced. An abort in the same cycle as an overflow or overrun is that error's abort, with its code and STATUS bit, and gives one ERROR record.
+
+Release 1.1 sent no record for any software abort, so an acquisition aborted after its TIMING record left its packet open, and the next acquisition's records joined it. Release 1.2 changes only this, as an ECO on 1.1's layout.
 
 After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
 
@@ -546,3 +550,19 @@ The slow corner is 1.08 V and 125 C with 5% OCV, setup uncertainty 255 ps and ho
      - three segments of about 710 um, each with a full cycle less the port budget
    * - Bridge
      - held data, bounded by ``set_max_delay -ignore_clock_latency`` with the hold check cut
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes the software abort (see Errors and aborts) as an ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds 1.1 first. The RTL change and the testbench change are patches in ``eco/``, which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The RTL patch changes the next state of two registers. ``u_seq.failed`` also becomes 1 when a software abort finds the packet open (sequencer states FORWARD to SIGNALING), and ``record_data[0]``, the low bit of the ERROR code, is 1 for a software abort. The peak unit reads the abort from the sequencer's ``cancelled`` register gated by the ABORT_RECORD state, so that synthesis keeps the register's name. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.1.
+
+Release 1.1 has no spare cells. The new cells therefore take free sites between the placed cells and are routed on Metal1 to Metal5, so this is an all-layer ECO, and the base layers change where the new cells are placed as well as the metal layers along their nets.
+
+The ECO runs in four steps, each with a checkpoint under ``build/eco/flow``:
+
+1. Plan (``flow/eco1_plan.py``). The patched RTL is synthesized with the flow's own script. The routed netlist of 1.1 and the new netlist are simulated on the same 4,096 random values of every register output, input port and macro output, with ``scan_en`` and ``test_mode`` low, and every register, clock gate and macro input and every output port is compared. An input whose values differ has changed. Its fan-in cone is copied from the new netlist back to the first nets whose values a net of the routed netlist already carries, and those nets are reused. Buffers of synthesis are left out, because the repairs size the new nets. Equal values over random words are not a proof, so sign-off's ``equiv`` check compares the finished netlist with the new one.
+2. Splice (``flow/eco1.tcl``) on 1.1's final database. The new cells and nets are created, the changed registers are moved onto them, and every cell left without a load is removed. Each new cell is placed at the mean of the pins that it shares with placed cells, the fill cells within 8 um of it are removed, and the new cells are legalized with every other cell locked. Only nets whose pins changed are routed again, globally and in detail, with antenna repair.
+3. Repair (``flow/eco1_repair.tcl``) on an extraction made as sign-off makes it (the flow's ``eco_extract.tcl``). Limits, setup (by sizing) and hold are repaired only where the patched database misses them, with a margin of zero, so that 1.1's own paths are left alone. Fill is placed once, at the end, in the sites that the new cells left free.
+4. Finish. The flow's ``finish.tcl`` writes the final database, netlist, DEF and GDS and the timing on extracted wires.
+
+The shared stages run with ``PRD_BUILD=build/eco/flow``, which the flow's settings already read, so no script of 1.1 is edited. Sign-off's configuration ``signoff/prd_eco1.toml`` has the limits of ``prd``, the patched design, the netlist of the patched synthesis as ``files.synth``, and a ``[frozen]`` table whose start is 1.1's final database.

@@ -1,0 +1,425 @@
+"""Plans a functional ECO: the registers whose next state differs between the routed netlist and
+the resynthesized RTL, and the cells that rebuild their fan-in cones in the routed database.
+
+Both netlists are simulated on the same random values of every register output, input port and
+macro output, with scan_en and test_mode held low. An endpoint (a register or clock gate input,
+a macro input, an output port) whose values differ has changed. Its cone is copied from the new
+netlist back to the first nets whose values some net of the routed netlist already has, and those
+nets are reused. Equal values over the random words are not a proof: sign-off's equiv check
+compares the finished netlist with the new one.
+"""
+
+import argparse
+import random
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+WORDS = 64
+WIDTH = 64 * WORDS
+MASK = (1 << WIDTH) - 1
+HELD_LOW = {"scan_en", "test_mode"}
+
+
+def parse_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            position = start
+            while depth:
+                brace = text.find("{", position)
+                close = text.find("}", position)
+                if brace != -1 and brace < close:
+                    depth += 1
+                    position = brace + 1
+                else:
+                    depth -= 1
+                    position = close + 1
+            body = text[start:position]
+            sequential = bool(re.search(r"\n\s*(ff|latch|statetable)\s*\(", body))
+            pins = {}
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", body):
+                pin_start = pin.end()
+                depth = 1
+                position = pin_start
+                while depth:
+                    brace = body.find("{", position)
+                    close = body.find("}", position)
+                    if brace != -1 and brace < close:
+                        depth += 1
+                        position = brace + 1
+                    else:
+                        depth -= 1
+                        position = close + 1
+                pin_body = body[pin_start:position]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body).group(1)
+                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", pin_body)
+                pins[pin.group(1)] = (direction, function.group(1) if function else None)
+            for bus in re.finditer(r"\n\s*bus\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", body):
+                head = body[bus.end():bus.end() + 2000]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", head).group(1)
+                pins[bus.group(1)] = (direction, None)
+            cells[name] = {"sequential": sequential, "pins": pins, "macro": name.startswith("RM_")}
+    return cells
+
+
+def python_function(function):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if expression.strip() == "0":
+        return "0"
+    if expression.strip() == "1":
+        return "MASK"
+    return expression
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return re.sub(r"\s+", "", text)
+
+
+def parse_netlist(path):
+    text = Path(path).read_text()
+    body = text[text.find(";") + 1:]
+    ports = {}
+    for kind, width, names in re.findall(r"\b(input|output|inout)\s+(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", body):
+        for name in names.split(","):
+            name = net_name(name)
+            if width:
+                high, low = [int(value) for value in re.findall(r"\d+", width)]
+                for index in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{index}]"] = kind
+            else:
+                ports[name] = kind
+    cells = {}
+    aliases = []
+    statement = re.compile(r"(?:^|\n)\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S)
+    for match in statement.finditer(body):
+        master = match.group(1)
+        if master in {"module", "input", "output", "inout", "wire", "assign"}:
+            continue
+        name = net_name(match.group(2))
+        cells[name] = (master, parse_pins(match.group(3)))
+    for left, right in re.findall(r"\n\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body):
+        if "{" in left or "{" in right:
+            continue
+        aliases.append((net_name(left), net_name(right)))
+    return ports, cells, aliases
+
+
+NET = re.compile(r"\\\S+\s|[^,{}\s\[]+(?:\s*\[\s*\d+\s*\])?")
+
+
+def parse_pins(text):
+    pins = {}
+    for match in re.finditer(r"\.(\w+)\s*\(", text):
+        depth = 1
+        position = match.end()
+        while depth:
+            if text[position] == "(":
+                depth += 1
+            elif text[position] == ")":
+                depth -= 1
+            position += 1
+        content = text[match.end():position - 1].strip()
+        if not content:
+            continue
+        if content.startswith("{"):
+            nets = [net_name(item) for item in NET.findall(content[1:content.rindex("}")] + " ")]
+            for index, net in enumerate(reversed(nets)):
+                pins[f"{match.group(1)}[{index}]"] = net
+        else:
+            pins[match.group(1)] = net_name(content)
+    return pins
+
+
+def pin_info(cell, pin):
+    return cell["pins"].get(pin.split("[", 1)[0], ("input", None))
+
+
+def register_key(name):
+    return name.split("$_", 1)[0]
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.ports, self.cells, self.aliases = parse_netlist(path)
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.sources = {}
+        unknown = sorted({master for master, _ in self.cells.values() if master not in library})
+        if unknown:
+            raise SystemExit(f"{path}: cells without Liberty: {' '.join(unknown)}")
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                direction = pin_info(library[master], pin)[0]
+                if direction == "output":
+                    if net in self.driver:
+                        raise SystemExit(f"{path}: net {net} has several drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def source_name(self, cell, pin):
+        master = self.cells[cell][0]
+        if self.library[master]["macro"]:
+            return f"macro {cell}/{pin}"
+        return f"register {register_key(cell)}/{pin}"
+
+    def simulate(self, values):
+        """values: source name to a random word; returns each net's word."""
+        known = {}
+        for port, kind in self.ports.items():
+            if kind == "input":
+                known[port] = 0 if port in HELD_LOW else values[f"port {port}"]
+        order = []
+        waiting = {}
+        ready = []
+        for name, (master, pins) in self.cells.items():
+            cell = self.library[master]
+            if cell["sequential"] or cell["macro"]:
+                for pin, net in pins.items():
+                    if pin_info(cell, pin)[0] == "output":
+                        key = self.source_name(name, pin)
+                        if pin.endswith("_N") or pin == "QN":
+                            known[net] = ~values.setdefault(self.source_name(name, pin[:-2] if pin.endswith("_N") else "Q"),
+                                                             random.getrandbits(WIDTH)) & MASK
+                        else:
+                            known[net] = values.setdefault(key, random.getrandbits(WIDTH))
+                continue
+            inputs = [net for pin, net in pins.items() if pin_info(cell, pin)[0] != "output"]
+            waiting[name] = len(inputs)
+            if not inputs:
+                ready.append(name)
+        for left, right in self.aliases:
+            if right in ("1'b0", "1'h0"):
+                known[left] = 0
+            elif right in ("1'b1", "1'h1"):
+                known[left] = MASK
+        pending_loads = defaultdict(list)
+        for name in waiting:
+            for pin, net in self.cells[name][1].items():
+                master = self.cells[name][0]
+                if pin_info(self.library[master], pin)[0] != "output":
+                    pending_loads[net].append(name)
+        for net in list(known):
+            for name in pending_loads.get(net, []):
+                waiting[name] -= 1
+                if waiting[name] == 0:
+                    ready.append(name)
+        compiled = {}
+        while ready:
+            name = ready.pop()
+            master, pins = self.cells[name]
+            cell = self.library[master]
+            scope = {"MASK": MASK}
+            for pin, net in pins.items():
+                if pin_info(cell, pin)[0] != "output":
+                    scope[pin] = known[net]
+            for pin, net in pins.items():
+                direction, function = pin_info(cell, pin)
+                if direction != "output":
+                    continue
+                if function is None:
+                    raise SystemExit(f"{master}/{pin}: no function")
+                code = compiled.setdefault((master, pin), compile(python_function(function), master, "eval"))
+                known[net] = eval(code, scope) & MASK
+                for load in pending_loads.get(net, []):
+                    waiting[load] -= 1
+                    if waiting[load] == 0:
+                        ready.append(load)
+            order.append(name)
+        for left, right in self.aliases:
+            if right in known:
+                known[left] = known[right]
+        stuck = [name for name, count in waiting.items() if count > 0]
+        if stuck:
+            raise SystemExit(f"{len(stuck)} cells never evaluated (a loop or an undriven input), first {stuck[:5]}")
+        return known
+
+    def endpoints(self):
+        """(key, net): every input of a register, clock gate or macro, and every output port."""
+        found = {}
+        for name, (master, pins) in self.cells.items():
+            cell = self.library[master]
+            if not (cell["sequential"] or cell["macro"]):
+                continue
+            for pin, net in pins.items():
+                if pin_info(cell, pin)[0] == "output" or pin in ("CLK",):
+                    continue
+                if cell["macro"]:
+                    found[f"macro {name}/{pin}"] = net
+                else:
+                    found[f"register {register_key(name)}/{pin}"] = net
+        for port, kind in self.ports.items():
+            if kind == "output":
+                found[f"port {port}"] = port
+        return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="plans a functional ECO from two netlists")
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--new", required=True, help="netlist of the resynthesized RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True, help="plan for the ECO session")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    random.seed(args.seed)
+
+    library = parse_liberty(args.liberty)
+    routed = Netlist(args.routed, library)
+    new = Netlist(args.new, library)
+    values = {}
+    for port, kind in new.ports.items():
+        if kind == "input":
+            values[f"port {port}"] = random.getrandbits(WIDTH)
+    for port, kind in routed.ports.items():
+        if kind == "input":
+            values.setdefault(f"port {port}", random.getrandbits(WIDTH))
+    new_values = new.simulate(values)
+    routed_values = routed.simulate(values)
+
+    # endpoints of each netlist; a clock gate cloned at the tree is compared with its original
+    routed_endpoints = routed.endpoints()
+    new_endpoints = new.endpoints()
+    changed = []
+    unmatched = []
+    for key, net in sorted(routed_endpoints.items()):
+        original = re.sub(r"_leaf\d+(/\w+)$", r"\1", key)
+        if original not in new_endpoints:
+            if key.endswith(("/SCD", "/SCE")):
+                continue
+            unmatched.append(key)
+            continue
+        if key.startswith("port scan_out"):
+            continue
+        if routed_values[net] != new_values[new_endpoints[original]]:
+            changed.append((key, original))
+    missing = [key for key in new_endpoints if key not in routed_endpoints
+               and not any(re.sub(r"_leaf\d+(/\w+)$", r"\1", other) == key for other in [])]
+    registers_new = {register_key(name) for name, (master, _) in new.cells.items()
+                     if library[master]["sequential"]}
+    registers_routed = {register_key(name) for name, (master, _) in routed.cells.items()
+                        if library[master]["sequential"]}
+    added_registers = sorted(registers_new - registers_routed)
+    if unmatched or added_registers:
+        raise SystemExit(f"endpoints of the routed netlist without a counterpart: {unmatched[:10]}; "
+                         f"registers only in the new netlist: {added_registers[:10]}")
+
+    # nets of the routed netlist by value; a net driven by a logic cell is preferred to a buffer's
+    def rank(net):
+        if net not in routed.driver:
+            return 0
+        master = routed.cells[routed.driver[net][0]][0]
+        if master.startswith("sg13g2_dlygate"):
+            return 3
+        if master.startswith(("sg13g2_buf", "sg13g2_antenna")):
+            return 2
+        return 1
+    by_value = {}
+    for net, value in routed_values.items():
+        if value in (0, MASK):
+            continue
+        if value not in by_value or rank(net) < rank(by_value[value]):
+            by_value[value] = net
+
+    # cones from the new netlist, cut where the routed netlist has the value
+    source_net = {}
+    for name, (master, pins) in routed.cells.items():
+        cell = library[master]
+        if cell["sequential"] or cell["macro"]:
+            for pin, net in pins.items():
+                if pin_info(cell, pin)[0] == "output":
+                    source_net[routed.source_name(name, pin)] = net
+    built = {}
+    new_cells = []
+    reused = {}
+
+    def build(net):
+        if net in built:
+            return built[net]
+        value = new_values[net]
+        if net in new.ports and new.ports[net] == "input":
+            result = net
+        elif net in new.driver and (library[new.cells[new.driver[net][0]][0]]["sequential"]
+                                    or library[new.cells[new.driver[net][0]][0]]["macro"]):
+            cell, pin = new.driver[net]
+            result = source_net[new.source_name(cell, pin)]
+        elif value in by_value:
+            result = by_value[value]
+            reused[result] = net
+        elif net in new.driver and new.cells[new.driver[net][0]][0].startswith("sg13g2_buf_"):
+            # synthesis buffers are left to the repairs, as the flow's placement stage does
+            result = build(new.cells[new.driver[net][0]][1]["A"])
+        elif (~value & MASK) in by_value:
+            complement = by_value[~value & MASK]
+            reused[complement] = net
+            index = len(new_cells) + 1
+            result = f"{args.prefix}_net_{index}"
+            new_cells.append((f"{args.prefix}_cell_{index}", "sg13g2_inv_1", {"A": complement, "Y": result},
+                              f"complement of {complement}"))
+        else:
+            if net not in new.driver:
+                raise SystemExit(f"net {net} of the new netlist has no driver")
+            cell, output = new.driver[net]
+            master, pins = new.cells[cell]
+            connections = {}
+            for pin, input_net in sorted(pins.items()):
+                if pin_info(library[master], pin)[0] == "output":
+                    continue
+                connections[pin] = build(input_net)
+            index = len(new_cells) + 1
+            result = f"{args.prefix}_net_{index}"
+            connections[output] = result
+            new_cells.append((f"{args.prefix}_cell_{index}", master, connections, cell))
+        built[net] = result
+        return result
+
+    rewired = []
+    for key, original in changed:
+        if not key.startswith("register "):
+            raise SystemExit(f"changed endpoint {key}: only register and clock gate inputs are rebuilt")
+        register, pin = key[len("register "):].rsplit("/", 1)
+        instances = [name for name, (master, _) in routed.cells.items()
+                     if register_key(name) == register and library[master]["sequential"]]
+        if len(instances) != 1:
+            raise SystemExit(f"register {register}: {len(instances)} cells in the routed netlist")
+        rewired.append((instances[0], pin, build(new_endpoints[original]), routed_endpoints[key]))
+
+    with open(args.tcl, "w") as stream:
+        stream.write("# written by flow/eco1_plan.py\n")
+        stream.write("set eco_cells {\n")
+        for name, master, connections, origin in new_cells:
+            pairs = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
+            stream.write(f"    {{{name} {master} {{{pairs}}}}}\n")
+        stream.write("}\nset eco_rewired {\n")
+        for instance, pin, net, old_net in rewired:
+            stream.write(f"    {{{{{instance}}} {pin} {{{net}}} {{{old_net}}}}}\n")
+        stream.write("}\n")
+
+    with open(args.report, "w") as stream:
+        stream.write(f"random words {WORDS} of 64 bits, seed {args.seed}\n")
+        stream.write(f"endpoints compared {len(routed_endpoints)}, changed {len(changed)}\n")
+        for key, original in changed:
+            stream.write(f"changed {key}\n")
+        stream.write(f"cells added {len(new_cells)}\n")
+        for name, master, connections, origin in new_cells:
+            stream.write(f"cell {name} {master} (from {origin})\n")
+        stream.write(f"nets reused {len(reused)}\n")
+        for net, origin in sorted(reused.items()):
+            stream.write(f"reused {net} (for {origin})\n")
+    print(Path(args.report).read_text(), end="")
+
+
+if __name__ == "__main__":
+    main()

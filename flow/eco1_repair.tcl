@@ -1,0 +1,119 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+read_views
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitics_model $global_route_cap_scale
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+read_corner_parasitics route
+report_stage eco1_before
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set connected {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connected [$net getName] [net_pins $net]
+}
+
+# Repairs act only on what the patch broke. 1.1 met every limit with setup +0.051 ns and hold
+# +0.044 ns on this extraction, so a margin of zero leaves its own paths alone.
+proc limit_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match "*(VIOLATED)" [string trim $line]]} { lappend pins [lindex $line 0] }
+    }
+    return [lsort -unique $pins]
+}
+set violators [limit_violators]
+puts "eco1 repair: [llength $violators] pins over a limit: $violators"
+
+global_route -start_incremental
+if {[llength $violators]} {
+    repair_design -slew_margin 0 -cap_margin 0
+}
+if {[worst_slack slow max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
+if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
+    repair_timing -hold -hold_margin 0
+}
+report_stage eco1_repaired
+
+set locked {}
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        dict set kept $name 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
+puts "eco1 repair: $changed cells new or resized"
+
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco1 repair: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco1_repair_congestion.rpt
+
+set diode sg13g2_antennanp
+if {[dict size $touched]} {
+    detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -verbose 1
+    for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+        repair_antennas $diode
+        detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -verbose 1
+    }
+}
+
+# fill once, in the windows that the new cells left free
+filler_placement -prefix ECO1_FILLER_ $fill_cells
+global_connect
+check_antennas -report_file $report_dir/eco1_antenna.rpt
+set violations [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : 0}]
+set antennas [ant::antenna_violation_count]
+if {$violations || $antennas} {
+    write_db $build_dir/eco_failed.odb
+    error "after the eco1 repair: $violations DRC violations, $antennas antenna violations"
+}
+
+set stream [open $report_dir/eco1_repair_changes.txt w]
+puts $stream "cells_new_or_resized $changed"
+puts $stream "nets_rerouted [dict size $touched]"
+foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }
+close $stream
+
+estimate_parasitics -global_routing
+report_stage eco
+save_stage eco

@@ -1,0 +1,125 @@
+include = "signoff/prd_eco1.limits.toml"
+design = "build/eco/src/design.json"
+# a full-size block: every tool gets four times its usual time-out
+patience = 4
+
+[files]
+synth = "build/eco/flow/prd_synth.v"
+odb = "build/eco/flow/final.odb"
+gds = "build/eco/flow/final.gds"
+
+# the ECO's views, committed by make eco1-views-commit and rebuilt by make eco1-views
+[[rebuilt]]
+committed = "views/eco1/prd.lef"
+built = "build/eco/views/prd.lef"
+
+[[rebuilt]]
+committed = "views/eco1/prd_*.lib"
+built = "build/eco/views/prd_*.lib"
+
+# Release 1.1's routed database is the start. The plan (flow/eco1_plan.py) removes the four cells
+# that drove only the old cones of u_seq.failed and record_data[0], and the splice takes out the
+# fill cells within 8 um of each new cell, which the repair stage puts back under other names.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_200176_", "_224218_", "_224216_", "_224215_", "FILLER_*"]
+reason = "cells of the old cones left without a load, and the fill where the new cells are placed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prd_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; until then the RTL ties scan_out low and leaves scan_in unread"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack", "u_cdc.req"]
+reason = "the four-phase request and acknowledge of the register bridge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.apb_up", "u_cdc.core_up"]
+reason = "each side's out-of-reset state, synchronized into the other side of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_write", "bridge_addr", "bridge_wdata"]
+to = ["req_write", "req_addr", "ref_wdata"]
+reason = "request held by the APB side while req is high; the core takes it only after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_rdata", "u_cdc.resp_err_held"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "response held by the core side while ack is high; the APB side takes it only after the synchronized ack rises"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[51]", "res_tdata[58]"]
+reason = "no record type uses bits 51 and 58, which the interface defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "smp_tdata[12]", "smp_tdata[13]", "smp_tdata[14]", "smp_tdata[15]", "smp_tdata[28]", "smp_tdata[29]", "smp_tdata[30]", "smp_tdata[31]"]
+reason = "the interface ignores the byte offset of APB addresses and the bits of a sample beat beyond the 12-bit I and Q fields"
+
+# release 1.1's goals
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 12.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1200000
+
+# Own targets of the ECO, bounded from the plan before the ECO was run: two registers change,
+# and their new cones need 24 cells of the patched synthesis, with 31 nets of 1.1 reused.
+# cells_added: the 24 cells of the cones, one repair buffer or delay cell for each of them, and
+# an antenna diode for half of them
+[[goal]]
+figure = "cells_added"
+max = 60
+
+# cells_removed: the old cones hold at most as many cells as the new ones
+[[goal]]
+figure = "cells_removed"
+max = 24
+
+# cells_resized: repairs size only drivers on paths that the patch changed, of which the two
+# registers' fan-in has at most one per new cell
+[[goal]]
+figure = "cells_resized"
+max = 24
+
+# cells_moved: every cell of 1.1 is locked while the new cells are legalized
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nets_rerouted: the 24 new nets, the 31 reused nets that gain a load, the two old D nets and
+# up to four input nets of each removed cell, and the nets of repair cells
+[[goal]]
+figure = "nets_rerouted"
+max = 120
