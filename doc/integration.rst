@@ -62,6 +62,8 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so the top must clock the neighbours' port registers against that mean arrival at each corner. Each clock pin is a single sink to the top's clock tree, and the timing models carry the block's insertion delay inside their arcs, so the top must bring each clock to the block's pin earlier than to the neighbours' port registers by about the mean arrival. The clock pins of the models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and latest arrival inside the block, which a clock tree builder can take as the pin's insertion delay. The table gives that mean for each clock and corner, the insertion delay at every register of the clock (earliest to latest, with their number) and its skew, the range of the registers at the ports, and the port register furthest from the mean. These arrivals are the timing models' own: extracted parasitics of the corner, no driving cell on the clock pin and no derate, so the top's tree adds its own driver and on-chip variation. Sign-off allows the ``core_clk`` port registers 0.5 ns from the mean. Run R04 missed this by 0.020 ns on ``fft_out_tlast`` (0.520 ns), and run R06 met it at every corner. ``make views`` writes the figures and ``make views-doc`` this table, here from the final database of run R10c, which release 1.1 (run R11) rebuilt byte for byte. The register clock skew of about 0.87 ns at the slow corner is the block's own, from the gated branches and the useful skew of its ECO; only the port registers' spread and the mean arrival matter to the top.
 
+The top balances to the arrivals in this table (2.224 ns mean and 0.868 ns skew at the slow corner for release 1.1), because they are the ones that the timing models carry. The README quotes the clock report (``make clock-report``, 2.358 ns mean and 0.857 ns skew at the slow corner), which times the block with its sign-off constraints: an ``sg13g2_buf_8`` as the clock pin's driving cell and 5% on-chip variation, over 6,734 registers where this table counts 6,728. Both add to every arrival, so the report reads about 0.13 ns later. The two parts were not measured apart. The top drives the pin with its own tree and applies its own variation, so it takes the models' figures, and the report's figures serve only to compare runs of the block.
+
 .. include:: integration_clocks.inc
 
 Port budgets

@@ -11,15 +11,44 @@ compares the finished netlist with the new one.
 
 import argparse
 import random
+import subprocess
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-WORDS = 64
+WORDS = 256
+PLAIN = False
 WIDTH = 64 * WORDS
 MASK = (1 << WIDTH) - 1
 HELD_LOW = {"scan_en", "test_mode"}
+
+
+# Each 64-bit word of a source has its ones at a rate of 1/2, or raised or lowered to 3/4, 7/8,
+# 15/16, 1/4, 1/8 or 1/16, the same for every source in most words and drawn for each source in
+# the rest, so that wide ANDs and ORs of the cones also take both values.
+RATES = ["half", "or2", "and2", "or3", "and3", "or4", "and4", "mixed"]
+
+
+def biased_word(rate):
+    if rate == "mixed":
+        rate = random.choice(RATES[:-1])
+    if rate == "half":
+        return random.getrandbits(64)
+    count = int(rate[-1])
+    word = random.getrandbits(64)
+    for _ in range(count - 1):
+        other = random.getrandbits(64)
+        word = word | other if rate.startswith("or") else word & other
+    return word
+
+
+def random_value():
+    value = 0
+    for index in range(WORDS):
+        rate = "half" if PLAIN else RATES[index % len(RATES)]
+        value |= biased_word(rate) << (64 * index)
+    return value
 
 
 def parse_liberty(paths):
@@ -190,9 +219,9 @@ class Netlist:
                         key = self.source_name(name, pin)
                         if pin.endswith("_N") or pin == "QN":
                             known[net] = ~values.setdefault(self.source_name(name, pin[:-2] if pin.endswith("_N") else "Q"),
-                                                             random.getrandbits(WIDTH)) & MASK
+                                                             random_value()) & MASK
                         else:
-                            known[net] = values.setdefault(key, random.getrandbits(WIDTH))
+                            known[net] = values.setdefault(key, random_value())
                 continue
             inputs = [net for pin, net in pins.items() if pin_info(cell, pin)[0] != "output"]
             waiting[name] = len(inputs)
@@ -264,7 +293,84 @@ class Netlist:
         return found
 
 
+def cone_lines(netlist, top, prefix, names, inputs):
+    """assigns of the combinational fan-in of net top, down to sources, as Verilog"""
+    lines = []
+    seen = set()
+    stack = [top]
+
+    def wire(net):
+        key = (prefix, net)
+        if key not in names:
+            names[key] = f"{prefix}{len(names)}"
+        return names[key]
+
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.ports and netlist.ports[net] == "input":
+            source = f"port {net}"
+            if net in HELD_LOW:
+                lines.append(f"  assign {wire(net)} = 1'b0;")
+                continue
+        elif net not in netlist.driver:
+            alias = dict(netlist.aliases).get(net)
+            if alias in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                lines.append(f"  assign {wire(net)} = {alias};")
+                continue
+            raise SystemExit(f"net {net} has no driver")
+        else:
+            cell, pin = netlist.driver[net]
+            master, pins = netlist.cells[cell]
+            library = netlist.library[master]
+            if not (library["sequential"] or library["macro"]):
+                function = pin_info(library, pin)[1]
+                expression = function
+                for name in sorted(pins, key=len, reverse=True):
+                    if pin_info(library, name)[0] != "output":
+                        expression = re.sub(rf"\b{name}\b", wire(pins[name]), expression)
+                        stack.append(pins[name])
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                lines.append(f"  assign {wire(net)} = {expression};")
+                continue
+            if pin.endswith("_N"):
+                source = netlist.source_name(cell, pin[:-2])
+                inputs.setdefault(source, f"source{len(inputs)}")
+                lines.append(f"  assign {wire(net)} = ~{inputs[source]};")
+                continue
+            source = netlist.source_name(cell, pin)
+        inputs.setdefault(source, f"source{len(inputs)}")
+        lines.append(f"  assign {wire(net)} = {inputs[source]};")
+    return lines
+
+
+def prove_equal(routed, routed_net, new, new_net, inverted, folder, index):
+    """yosys' sat proves that a net of the routed netlist equals (or inverts) one of the new"""
+    names = {}
+    inputs = {}
+    body = cone_lines(routed, routed_net, "a", names, inputs)
+    body += cone_lines(new, new_net, "b", names, inputs)
+    path = Path(folder) / f"reuse_{index}.v"
+    with open(path, "w") as stream:
+        stream.write(f"module reuse_{index} ({', '.join(inputs.values())}{', ' if inputs else ''}miter);\n")
+        for name in inputs.values():
+            stream.write(f"  input {name};\n")
+        stream.write("  output miter;\n")
+        for key, name in names.items():
+            stream.write(f"  wire {name};\n")
+        stream.write("\n".join(body) + "\n")
+        invert = " ^ 1'b1" if inverted else ""
+        stream.write(f"  assign miter = {names[('a', routed_net)]} ^ {names[('b', new_net)]}{invert};\n")
+        stream.write("endmodule\n")
+    script = f"read_verilog {path}; hierarchy -top reuse_{index}; proc; opt_clean; sat -prove miter 0 -verify"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    return result.returncode == 0
+
+
 def main():
+    global WORDS, WIDTH, MASK, PLAIN
     parser = argparse.ArgumentParser(description="plans a functional ECO from two netlists")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="netlist of the resynthesized RTL")
@@ -273,7 +379,14 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-fanout", type=int, default=8, help="the constraints' fanout limit")
+    parser.add_argument("--words", type=int, default=WORDS, help="random words of 64 bits")
+    parser.add_argument("--plain", action="store_true", help="ones at a rate of 1/2 only")
     args = parser.parse_args()
+    WORDS = args.words
+    WIDTH = 64 * WORDS
+    MASK = (1 << WIDTH) - 1
+    PLAIN = args.plain
     random.seed(args.seed)
 
     library = parse_liberty(args.liberty)
@@ -282,10 +395,10 @@ def main():
     values = {}
     for port, kind in new.ports.items():
         if kind == "input":
-            values[f"port {port}"] = random.getrandbits(WIDTH)
+            values[f"port {port}"] = random_value()
     for port, kind in routed.ports.items():
         if kind == "input":
-            values.setdefault(f"port {port}", random.getrandbits(WIDTH))
+            values.setdefault(f"port {port}", random_value())
     new_values = new.simulate(values)
     routed_values = routed.simulate(values)
 
@@ -326,12 +439,13 @@ def main():
         if master.startswith(("sg13g2_buf", "sg13g2_antenna")):
             return 2
         return 1
-    by_value = {}
+    by_value = defaultdict(list)
     for net, value in routed_values.items():
         if value in (0, MASK):
             continue
-        if value not in by_value or rank(net) < rank(by_value[value]):
-            by_value[value] = net
+        by_value[value].append(net)
+    for nets in by_value.values():
+        nets.sort(key=lambda net: (rank(net), len(routed.loads[net]), net))
 
     # cones from the new netlist, cut where the routed netlist has the value
     source_net = {}
@@ -341,60 +455,102 @@ def main():
             for pin, net in pins.items():
                 if pin_info(cell, pin)[0] == "output":
                     source_net[routed.source_name(name, pin)] = net
-    built = {}
-    new_cells = []
-    reused = {}
 
-    def build(net):
-        if net in built:
-            return built[net]
-        value = new_values[net]
-        if net in new.ports and new.ports[net] == "input":
-            result = net
-        elif net in new.driver and (library[new.cells[new.driver[net][0]][0]]["sequential"]
-                                    or library[new.cells[new.driver[net][0]][0]]["macro"]):
-            cell, pin = new.driver[net]
-            result = source_net[new.source_name(cell, pin)]
-        elif value in by_value:
-            result = by_value[value]
-            reused[result] = net
-        elif net in new.driver and new.cells[new.driver[net][0]][0].startswith("sg13g2_buf_"):
-            # synthesis buffers are left to the repairs, as the flow's placement stage does
-            result = build(new.cells[new.driver[net][0]][1]["A"])
-        elif (~value & MASK) in by_value:
-            complement = by_value[~value & MASK]
-            reused[complement] = net
-            index = len(new_cells) + 1
-            result = f"{args.prefix}_net_{index}"
-            new_cells.append((f"{args.prefix}_cell_{index}", "sg13g2_inv_1", {"A": complement, "Y": result},
-                              f"complement of {complement}"))
-        else:
-            if net not in new.driver:
-                raise SystemExit(f"net {net} of the new netlist has no driver")
-            cell, output = new.driver[net]
-            master, pins = new.cells[cell]
-            connections = {}
-            for pin, input_net in sorted(pins.items()):
-                if pin_info(library[master], pin)[0] == "output":
+    def plan(forbidden):
+        # a reused net takes a load more, so a net already at the fanout limit is passed over
+        max_fanout = args.max_fanout
+        added_loads = defaultdict(int)
+
+        def reusable(value):
+            for net in by_value.get(value, []):
+                if net in forbidden:
                     continue
-                connections[pin] = build(input_net)
-            index = len(new_cells) + 1
-            result = f"{args.prefix}_net_{index}"
-            connections[output] = result
-            new_cells.append((f"{args.prefix}_cell_{index}", master, connections, cell))
-        built[net] = result
-        return result
+                if len(routed.loads[net]) + added_loads[net] < max_fanout:
+                    return net
+            return None
 
-    rewired = []
-    for key, original in changed:
-        if not key.startswith("register "):
-            raise SystemExit(f"changed endpoint {key}: only register and clock gate inputs are rebuilt")
-        register, pin = key[len("register "):].rsplit("/", 1)
-        instances = [name for name, (master, _) in routed.cells.items()
-                     if register_key(name) == register and library[master]["sequential"]]
-        if len(instances) != 1:
-            raise SystemExit(f"register {register}: {len(instances)} cells in the routed netlist")
-        rewired.append((instances[0], pin, build(new_endpoints[original]), routed_endpoints[key]))
+        built = {}
+        new_cells = []
+        reused = []
+
+        def build(net):
+            if net in built:
+                return built[net]
+            value = new_values[net]
+            if net in new.ports and new.ports[net] == "input":
+                result = net
+            elif net in new.driver and (library[new.cells[new.driver[net][0]][0]]["sequential"]
+                                        or library[new.cells[new.driver[net][0]][0]]["macro"]):
+                cell, pin = new.driver[net]
+                result = source_net[new.source_name(cell, pin)]
+            elif reusable(value):
+                result = reusable(value)
+                reused.append((result, net, False))
+            elif net in new.driver and new.cells[new.driver[net][0]][0].startswith("sg13g2_buf_"):
+                # synthesis buffers are left to the repairs, as the flow's placement stage does
+                result = build(new.cells[new.driver[net][0]][1]["A"])
+            elif reusable(~value & MASK):
+                complement = reusable(~value & MASK)
+                added_loads[complement] += 1
+                reused.append((complement, net, True))
+                index = len(new_cells) + 1
+                result = f"{args.prefix}_net_{index}"
+                new_cells.append((f"{args.prefix}_cell_{index}", "sg13g2_inv_1", {"A": complement, "Y": result},
+                                  f"complement of {complement}"))
+            else:
+                if net not in new.driver:
+                    raise SystemExit(f"net {net} of the new netlist has no driver")
+                cell, output = new.driver[net]
+                master, pins = new.cells[cell]
+                connections = {}
+                for pin, input_net in sorted(pins.items()):
+                    if pin_info(library[master], pin)[0] == "output":
+                        continue
+                    connections[pin] = build(input_net)
+                    added_loads[connections[pin]] += 1
+                index = len(new_cells) + 1
+                result = f"{args.prefix}_net_{index}"
+                connections[output] = result
+                new_cells.append((f"{args.prefix}_cell_{index}", master, connections, cell))
+            built[net] = result
+            return result
+
+        rewired = []
+        for key, original in changed:
+            if not key.startswith("register "):
+                raise SystemExit(f"changed endpoint {key}: only register and clock gate inputs are rebuilt")
+            register, pin = key[len("register "):].rsplit("/", 1)
+            instances = [name for name, (master, _) in routed.cells.items()
+                         if register_key(name) == register and library[master]["sequential"]]
+            if len(instances) != 1:
+                raise SystemExit(f"register {register}: {len(instances)} cells in the routed netlist")
+            net = build(new_endpoints[original])
+            added_loads[net] += 1
+            rewired.append((instances[0], pin, net, routed_endpoints[key]))
+
+        return new_cells, reused, rewired
+
+    # Every reused net is proved equal to the net of the new netlist that it replaces. A net that
+    # fails (equal on the random words by chance) is barred, and the cones are planned again.
+    proof_folder = Path(args.tcl).parent / "eco1_proofs"
+    proof_folder.mkdir(parents=True, exist_ok=True)
+    forbidden = set()
+    proved = {}
+    for attempt in range(1, 11):
+        new_cells, reused, rewired = plan(forbidden)
+        failed = []
+        for routed_net, new_net, inverted in reused:
+            key = (routed_net, new_net, inverted)
+            if key not in proved:
+                proved[key] = prove_equal(routed, routed_net, new, new_net, inverted, proof_folder, len(proved))
+            if not proved[key]:
+                failed.append(routed_net)
+        print(f"plan {attempt}: {len(new_cells)} cells, {len(reused)} nets reused, {len(failed)} disproved")
+        if not failed:
+            break
+        forbidden.update(failed)
+    else:
+        raise SystemExit("reused nets still disproved after 10 plans")
 
     with open(args.tcl, "w") as stream:
         stream.write("# written by flow/eco1_plan.py\n")
@@ -408,16 +564,18 @@ def main():
         stream.write("}\n")
 
     with open(args.report, "w") as stream:
-        stream.write(f"random words {WORDS} of 64 bits, seed {args.seed}\n")
+        stream.write(f"random words {WORDS} of 64 bits{', rate 1/2 only' if PLAIN else ', biased'}, seed {args.seed}\n")
         stream.write(f"endpoints compared {len(routed_endpoints)}, changed {len(changed)}\n")
         for key, original in changed:
             stream.write(f"changed {key}\n")
         stream.write(f"cells added {len(new_cells)}\n")
         for name, master, connections, origin in new_cells:
             stream.write(f"cell {name} {master} (from {origin})\n")
-        stream.write(f"nets reused {len(reused)}\n")
-        for net, origin in sorted(reused.items()):
-            stream.write(f"reused {net} (for {origin})\n")
+        stream.write(f"nets reused {len(reused)}, each proved equal by sat, {len(forbidden)} barred\n")
+        for net, origin, inverted in sorted(reused):
+            stream.write(f"reused {net} ({'inverted, ' if inverted else ''}for {origin})\n")
+        for net in sorted(forbidden):
+            stream.write(f"barred {net} (equal on the random words, disproved)\n")
     print(Path(args.report).read_text(), end="")
 
 

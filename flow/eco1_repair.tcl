@@ -25,8 +25,12 @@ foreach net [$block getNets] {
     dict set connected [$net getName] [net_pins $net]
 }
 
+global_route -start_incremental
+
 # Repairs act only on what the patch broke. 1.1 met every limit with setup +0.051 ns and hold
-# +0.044 ns on this extraction, so a margin of zero leaves its own paths alone.
+# +0.044 ns on this extraction, so timing is repaired only below a margin of zero, and a limit only
+# on the nets that the splice routed again. The flow counts antenna diodes as fanout, so a few nets
+# of 1.1 read over the fanout limit here that sign-off passes.
 proc limit_violators {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set pins {}
@@ -35,13 +39,41 @@ proc limit_violators {} {
     }
     return [lsort -unique $pins]
 }
-set violators [limit_violators]
-puts "eco1 repair: [llength $violators] pins over a limit: $violators"
-
-global_route -start_incremental
-if {[llength $violators]} {
-    repair_design -slew_margin 0 -cap_margin 0
+set spliced {}
+set stream [open $report_dir/eco1_changes.txt]
+foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "rerouted"} { dict set spliced [lindex $line 1] 1 }
 }
+close $stream
+set own {}
+foreach name [limit_violators] {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] && [dict exists $spliced [get_full_name $net]]} {
+        lappend own $name
+    } else {
+        puts "eco1 repair: $name over a limit on a net of 1.1, left as it is"
+    }
+}
+puts "eco1 repair: [llength $own] pins over a limit on the ECO's nets: $own"
+proc stronger {master} {
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} { return "" }
+    foreach next {2 4 8 16} {
+        if {$next <= $size || "$family$next" in $::dont_use_cells} continue
+        if {[llength [get_lib_cells -quiet */$family$next]]} { return $family$next }
+    }
+    return ""
+}
+foreach name $own {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    set cell [get_cells -of_objects $pin]
+    set next [stronger [get_property $cell ref_name]]
+    if {$next eq ""} { error "$name: over a limit, and [get_full_name $cell] has no stronger size" }
+    replace_cell $cell [lindex [get_lib_cells */$next] 0]
+}
+
 if {[worst_slack slow max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
@@ -50,6 +82,10 @@ if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
 }
 report_stage eco1_repaired
 
+# the fill within 8 um of a new or resized cell is taken out before it is legalized
+set dbu [$block getDbUnitsPerMicron]
+set window [expr {int(8.0 * $dbu)}]
+set windows {}
 set locked {}
 set kept [dict create]
 foreach inst [$block getInsts] {
@@ -60,8 +96,28 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    } else {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                             [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
     }
 }
+set unfilled 0
+if {[llength $windows]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        foreach area $windows {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            if {[$inst getPlacementStatus] eq "LOCKED"} { set locked [lsearch -all -inline -not -exact $locked $inst] }
+            odb::dbInst_destroy $inst
+            incr unfilled
+            break
+        }
+    }
+}
+puts "eco1 repair: $unfilled fill cells taken out around new or resized cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
@@ -110,6 +166,7 @@ if {$violations || $antennas} {
 
 set stream [open $report_dir/eco1_repair_changes.txt w]
 puts $stream "cells_new_or_resized $changed"
+puts $stream "fill_removed $unfilled"
 puts $stream "nets_rerouted [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }
 close $stream

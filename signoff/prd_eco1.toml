@@ -17,14 +17,13 @@ built = "build/eco/views/prd.lef"
 committed = "views/eco1/prd_*.lib"
 built = "build/eco/views/prd_*.lib"
 
-# Release 1.1's routed database is the start. The plan (flow/eco1_plan.py) removes the four cells
-# that drove only the old cones of u_seq.failed and record_data[0], and the splice takes out the
-# fill cells within 8 um of each new cell, which the repair stage puts back under other names.
+# Release 1.1's routed database is the start. The splice (flow/eco1.tcl) removes the four cells
+# that drove only the old cones of u_seq.failed and record_data[0]. Fill cells are not compared.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_200176_", "_224218_", "_224216_", "_224215_", "FILLER_*"]
-reason = "cells of the old cones left without a load, and the fill where the new cells are placed"
+except = ["_200176_", "_224218_", "_224216_", "_224215_"]
+reason = "cells of the old cones of the two changed registers, left without a load by the new cones"
 
 [[mode]]
 name = "func"
@@ -95,9 +94,9 @@ figure = "cell_area_um2"
 max = 1200000
 
 # Own targets of the ECO, bounded from the plan before the ECO was run: two registers change,
-# and their new cones need 24 cells of the patched synthesis, with 31 nets of 1.1 reused.
-# cells_added: the 24 cells of the cones, one repair buffer or delay cell for each of them, and
-# an antenna diode for half of them
+# and their new cones need 30 cells of the patched synthesis, with 37 nets of 1.1 reused.
+# cells_added: the 30 cells of the cones, and one repair buffer, delay cell or antenna diode for
+# each of them
 [[goal]]
 figure = "cells_added"
 max = 60
@@ -105,21 +104,21 @@ max = 60
 # cells_removed: the old cones hold at most as many cells as the new ones
 [[goal]]
 figure = "cells_removed"
-max = 24
+max = 30
 
-# cells_resized: repairs size only drivers on paths that the patch changed, of which the two
-# registers' fan-in has at most one per new cell
+# cells_resized: repairs size only drivers on paths that the patch changed, at most one for each
+# new cell
 [[goal]]
 figure = "cells_resized"
-max = 24
+max = 30
 
 # cells_moved: every cell of 1.1 is locked while the new cells are legalized
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# nets_rerouted: the 24 new nets, the 31 reused nets that gain a load, the two old D nets and
-# up to four input nets of each removed cell, and the nets of repair cells
+# nets_rerouted: the 30 new nets, the 37 reused nets that gain a load, the two old D nets and up
+# to four input nets of each removed cell, and the nets of repair cells
 [[goal]]
 figure = "nets_rerouted"
 max = 120
