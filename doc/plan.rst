@@ -299,9 +299,11 @@ Errors and aborts
 
 An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. Then ``CTRL.ENABLE`` is cleared and the engine is idle.
 
-A software abort stops the engine in the same way and sets no STATUS bit. The records of one acquisition form one packet on the result stream, which is open from its first record to its last. A record is produced in the cycle in which the sequencer hands it to the peak unit's record register. If the acquisition has produced a record but not its last one, the abort produces an ERROR record with code 3 and ``res_tlast``, which closes the packet and leaves the port behind every record still waiting there. An abort before the first record (detection armed, also in ``CTRL.CONT`` mode between acquisitions) or after the last record has been produced sends no record. An abort in the cycle in which a record would be produced takes precedence, so that record is not produced. An abort in the same cycle as an overflow or overrun is that error's abort, with its code and STATUS bit, and gives one ERROR record.
+A software abort stops the engine in the same way and sets no STATUS bit. The records of one acquisition form one packet on the result stream, which is open from its first record to its last. A record is produced in the cycle in which the sequencer hands it to the peak unit's record register. If the acquisition has produced a record but not its last one, the abort produces an ERROR record with code 3 and ``res_tlast``, which closes the packet and leaves the port behind every record still waiting there. An abort before the first record (detection armed, also in ``CTRL.CONT`` mode between acquisitions) or after the last record has been produced sends no record. An abort in the cycle in which a record would be produced takes precedence, so that record is not produced.
 
-Release 1.1 sent no record for any software abort, so an acquisition aborted after its TIMING record left its packet open, and the next acquisition's records joined it. Release 1.2 changes only this, as an ECO on 1.1's layout.
+A dropped sample or a late history read is reported to the sequencer in the first cycle without a stall, so it can wait several cycles. A software abort in the cycle of the drop or the late read, or while it waits, ends as that error's abort: one ERROR record with its code, and its STATUS bit. The ERROR record and the STATUS bits therefore always agree, and a sample dropped while the engine runs always sets ``STATUS.OVERFLOW``.
+
+Release 1.1 sent no record for any software abort, so an acquisition aborted after its TIMING record left its packet open, and the next acquisition's records joined it. A software abort while a drop waited for its report also discarded the drop, without ``STATUS.OVERFLOW``, and one in the cycle of the drop could give ``STATUS.OVERFLOW`` with no ERROR record. Release 1.2 changes only these, as an ECO on 1.1's layout.
 
 After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
 
@@ -554,7 +556,7 @@ The slow corner is 1.08 V and 125 C with 5% OCV, setup uncertainty 255 ps and ho
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 changes the software abort (see Errors and aborts) as an ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds 1.1 first. The RTL change and the testbench change are patches in ``eco/``, which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The RTL patch changes the next state of two registers. ``u_seq.failed`` also becomes 1 when a software abort finds the packet open (sequencer states FORWARD to SIGNALING), and ``record_data[0]``, the low bit of the ERROR code, is 1 for a software abort. The peak unit reads the abort from the sequencer's ``cancelled`` register gated by the ABORT_RECORD state, so that synthesis keeps the register's name. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.1.
+Release 1.2 changes the software abort (see Errors and aborts) as an ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds 1.1 first. The RTL change and the testbench change are patches in ``eco/``, which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The RTL patch changes the next state of five registers. ``u_seq.failed`` also becomes 1 when a software abort finds the packet open (sequencer states FORWARD to SIGNALING), and ``record_data[0]``, the low bit of the ERROR code, is 1 for a software abort. The peak unit reads the abort from the sequencer's ``cancelled`` register gated by the ABORT_RECORD state, so that synthesis keeps the register's name. ``u_seq.cancelled`` and ``u_seq.record_kind[1]`` take a drop or a late read that waits for its report (``overflow_seen`` and ``overrun_seen`` from the sample FIFO and the history) as the cause of an abort, and ``u_front.u_smp_in.overflow_pending`` is no longer cleared when the engine stops, so that the drop is still reported. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.1.
 
 Release 1.1 has no spare cells. The new cells therefore take free sites between the placed cells and are routed on Metal1 to Metal5, so this is an all-layer ECO, and the base layers change where the new cells are placed as well as the metal layers along their nets.
 

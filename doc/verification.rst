@@ -54,6 +54,65 @@ Besides the comparison with the model, the testbench counts the beats of every F
 
 Run ``core_reset`` also drives ``core_rst_n`` low for a single ``core_clk`` edge while a THRESH read or a REF_DATA_HI write waits in the bridge, at several positions within the access, and once for two edges. The access must end within 64 ``apb_clk`` cycles of the pulse, and with ``apb_pslverr`` unless the core had already performed it, which a read shows by returning the THRESH value written before the reset and a write by its word in the reference memory. The next core-side access must then complete, and the flush must follow.
 
+Software aborts
+===============
+
+In release 1.2 a software abort closes an open result packet with ERROR record 3. The testbench of 1.2 is ``tb/prd_tb.sv`` with ``eco/tb.patch`` applied, which ``make eco-source`` writes to ``build/eco/src/tb``. It keeps the twelve runs and adds the abort cases to four of them.
+
+A framing monitor watches the result port in every run. A packet begins with TIMING and holds OFFSET and then BSYM 0 to 3 or P1SIG, in that order, with ``res_tlast`` on its last record only. An ERROR record has ``res_tlast`` and may end a packet early. Codes 1 and 2 may also stand alone, code 3 never. A core reset discards the rest of an open packet, and a run that ends with a packet open fails.
+
+After an abort that ends an acquisition early, the engine must become idle with no error bit in STATUS and the ACQ_COUNT of its start, and CTRL must read ENABLE low with STD and CONT as written. Records before the abort are compared with the case as usual, and the abort must add exactly the ERROR record given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Expected at the ports
+   * - abort while detection is armed, after 300 samples of ``p1_short``
+     - ``overflow``
+     - no record and no FFT frame
+   * - abort 100 beats into the forward frame of ``p1_short``
+     - ``overflow``
+     - TIMING and ERROR record 3, the frame finished with zero beats (1.1's testbench expected TIMING alone)
+   * - abort while TIMING waits with ``res_tready`` low, then ENABLE written to 1
+     - ``overflow``
+     - BUSY high and ENABLE 1 while the owed bins are discarded, TIMING and ERROR record 3 once ``res_tready`` rises, then a complete ``p1_short`` acquisition in a packet of its own
+   * - abort in the cycle of the detection (sweep)
+     - ``overflow``
+     - no record, or TIMING and ERROR record 3
+   * - abort against a sample FIFO overflow (sweep)
+     - ``overflow``
+     - ERROR record 1 with OVERFLOW, or ERROR record 3 with no STATUS bit
+   * - abort while the last record of ``p1_short`` waits with ``res_tready`` low
+     - ``apb_ref``
+     - no record, P1SIG leaves with ``res_tlast``, BUSY high until it has left, ACQ_COUNT counts the acquisition
+   * - abort 100 beats into the inverse frame of symbol 2 of ``noise_zero``, with BSYM 0 and BSYM 1 held by ``res_tready``
+     - ``noise``
+     - BUSY high while they wait, then BSYM 0, BSYM 1 and ERROR record 3, and LAST_METRIC of the case
+   * - abort after OFFSET of ``noise_zero``
+     - ``noise``
+     - TIMING, OFFSET and ERROR record 3
+   * - abort in CONT mode between acquisitions, at the end of ``p1_sweep``
+     - ``p1_sweep``
+     - no record after the 48 of the case
+   * - abort after OFFSET of the next ``p1_sweep`` acquisition
+     - ``p1_sweep``
+     - TIMING, OFFSET and ERROR record 3, TIMING beginning a new packet
+
+The restart after ERROR record 3 is not seen at the ports, and the specification does not say what becomes of samples that arrive while an abort completes. The testbench therefore sends no sample from the abort until 64 cycles after ERROR record 3 has left, and then sends the case again from its first sample. The acquisition that follows the overflow in run ``overflow`` is this restarted one. ``noise_zero`` is no longer run to its end, so its BSYM 2 and BSYM 3 are compared only in the other ATSC cases.
+
+The two sweeps run on ``noise_zero``, whose detection needs only 130 samples at THRESH 0. The CTRL write is issued on a falling ``apb_clk`` edge, so the time of its setup edge is known beforehand, and the sample that causes the event is placed a whole number of core cycles from the first ``core_clk`` edge at or after the setup edge. Each trial is a new acquisition. A walk moves the sample one core cycle per trial, away from the outcome of its first trial, until the outcome has changed and for one trial more, so both outcomes occur. It fails after 40 trials. The samples come every 4 cycles, and the FFT engine model answers after 64 cycles instead of 2,100, because every answer in a trial is discarded.
+
+* Detection. The samples stop before sample 128, and samples 128 and 129 arrive in consecutive cycles at the chosen offset. The walk starts 50 cycles before the setup edge. On release 1.2 the outcome changes between 52 and 56 cycles before it, because TIMING is produced about 60 cycles after the pair.
+* Overflow. The first forward frame is sent, the samples stop on an even count, and a gap of 400 cycles after the fourth bin of its answer holds the stall. Eight samples then fill the FIFO, which the stall keeps from draining, and the ninth arrives at the chosen offset and overflows it. A first trial places the ninth sample 4 cycles before the setup edge, which must give ERROR record 1 because the abort cannot act before its setup edge. The walk then starts 2 cycles after the setup edge.
+
+The first trial of the overflow walk failed on the first RTL patch of 1.2, with ERROR record 3 and no OVERFLOW bit: the drop waited for the end of the stall to be reported, and the software abort discarded it, as release 1.1 also does. The RTL patch was then extended so that a drop or a late history read that waits for its report takes precedence over a software abort (see Errors and aborts in the specification). With it every run passes, the detection walk changes its outcome between 54 and 55 cycles before the setup edge, and the overflow walk between 5 and 6 cycles after it. Release 1.1's RTL fails runs ``overflow``, ``noise`` and ``p1_sweep``, each waiting for ERROR record 3.
+
+Sign-off's bench check (``signoff run signoff/prd_eco1.toml --only design,bench``) measured an ``rtl_simulation_s`` of 32.7 s for the twelve runs on the final patch, on a machine shared with other jobs. The runs of 1.1's testbench simulate 18.7 ms together, and those of 1.2's about 1 ms more.
+
+An abort against a late history read (ERROR record 2) is not tested. The case follows the same rule as the overflow in the RTL, but no run places an abort near an overrun.
+
 Timing reports
 ==============
 

@@ -17,13 +17,13 @@ built = "build/eco/views/prd.lef"
 committed = "views/eco1/prd_*.lib"
 built = "build/eco/views/prd_*.lib"
 
-# Release 1.1's routed database is the start. The splice (flow/eco1.tcl) removes the four cells
-# that drove only the old cones of u_seq.failed and record_data[0]. Fill cells are not compared.
+# Release 1.1's routed database is the start. The splice (flow/eco1.tcl) removes the cells that
+# drove only the old cones of the changed registers. Fill cells are not compared.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_200176_", "_224218_", "_224216_", "_224215_"]
-reason = "cells of the old cones of the two changed registers, left without a load by the new cones"
+reason = "cells of the old cones of the changed registers, left without a load by the new cones"
 
 [[mode]]
 name = "func"
@@ -93,32 +93,34 @@ max = 12.0
 figure = "cell_area_um2"
 max = 1200000
 
-# Own targets of the ECO, bounded from the plan before the ECO was run: two registers change,
-# and their new cones need 30 cells of the patched synthesis, with 37 nets of 1.1 reused.
-# cells_added: the 30 cells of the cones, and one repair buffer, delay cell or antenna diode for
+# Own targets of the ECO, bounded from the plan before the ECO was run: five registers change
+# (u_seq.failed, u_seq.cancelled, u_seq.record_kind[1], record_data[0] and
+# u_front.u_smp_in.overflow_pending), and their new cones need 40 cells of the patched synthesis,
+# with 47 nets of 1.1 reused.
+# cells_added: the 40 cells of the cones, and one repair buffer, delay cell or antenna diode for
 # each of them
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 80
 
 # cells_removed: the old cones hold at most as many cells as the new ones
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 40
 
 # cells_resized: repairs size only drivers on paths that the patch changed, at most one for each
 # new cell
 [[goal]]
 figure = "cells_resized"
-max = 30
+max = 40
 
 # cells_moved: every cell of 1.1 is locked while the new cells are legalized
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# nets_rerouted: the 30 new nets, the 37 reused nets that gain a load, the two old D nets and up
+# nets_rerouted: the 40 new nets, the 47 reused nets that gain a load, the five old D nets, up
 # to four input nets of each removed cell, and the nets of repair cells
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 160
