@@ -124,3 +124,13 @@ eco1-signoff: eco1
 	$(MAKE) eco1-views || status=1; \
 	$(SIGNOFF) run signoff/prd_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
+
+# close-up of the ECO's cells in the final database: new cells red, the fill put back in their
+# windows yellow, the cells of 1.1 grey
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p build/picture
+	echo "read_db $(ECO_DB)" > build/picture/eco1_def.tcl
+	echo "write_def build/picture/eco1.def" >> build/picture/eco1_def.tcl
+	$(OPENROAD) build/picture/eco1_def.tcl > build/picture/eco1_def.log 2>&1
+	$(PYTHON_EXE) flow/eco1_picture.py build/picture/eco1.def runs/r12_eco1_cells.png

@@ -25,6 +25,12 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
+# Fill is taken out here and put back once, at the end of the repair stage, where the same filler
+# placement gives the cells of 1.1 wherever nothing changed. The antenna diodes and the repairs
+# need free sites next to the pins that they serve, which windows around the new cells missed
+# (DPL-0036 on two diodes in a trial).
+remove_fillers
+
 set connected {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -121,30 +127,12 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 
-# Fill is taken out only where new cells land, and put back once at the end of the ECO.
-set eco_fill_window_um 8.0
-set window [expr {int($eco_fill_window_um * $dbu)}]
-set windows {}
 dict for {name inst} $added {
     if {![dict exists $locations $name]} { error "new cell $name shares no net with a placed cell" }
     lassign [dict get $locations $name] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lappend windows [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
 }
-set unfilled {}
-foreach other [$block getInsts] {
-    if {![[$other getMaster] isFiller]} continue
-    set box [$other getBBox]
-    foreach area $windows {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-        lappend unfilled [$other getName]
-        odb::dbInst_destroy $other
-        break
-    }
-}
-puts "eco1: [llength $unfilled] fill cells taken out around the new cells"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -201,7 +189,6 @@ set stream [open $report_dir/eco1_changes.txt w]
 puts $stream "start $::env(PRD_ECO_START)"
 puts $stream "cells_added [dict size $added]"
 puts $stream "cells_removed [llength $removed]"
-puts $stream "fill_removed [llength $unfilled]"
 puts $stream "nets_rerouted [dict size $touched]"
 foreach name $removed { puts $stream "removed $name" }
 foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }

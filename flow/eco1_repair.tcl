@@ -82,10 +82,6 @@ if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
 }
 report_stage eco1_repaired
 
-# the fill within 8 um of a new or resized cell is taken out before it is legalized
-set dbu [$block getDbUnitsPerMicron]
-set window [expr {int(8.0 * $dbu)}]
-set windows {}
 set locked {}
 set kept [dict create]
 foreach inst [$block getInsts] {
@@ -96,28 +92,8 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    } else {
-        set box [$inst getBBox]
-        lappend windows [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
-                             [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
     }
 }
-set unfilled 0
-if {[llength $windows]} {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isFiller]} continue
-        set box [$inst getBBox]
-        foreach area $windows {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-            if {[$inst getPlacementStatus] eq "LOCKED"} { set locked [lsearch -all -inline -not -exact $locked $inst] }
-            odb::dbInst_destroy $inst
-            incr unfilled
-            break
-        }
-    }
-}
-puts "eco1 repair: $unfilled fill cells taken out around new or resized cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
@@ -153,8 +129,8 @@ if {[dict size $touched]} {
     }
 }
 
-# fill once, in the windows that the new cells left free
-filler_placement -prefix ECO1_FILLER_ $fill_cells
+# fill once, with the filler placement of the flow's route stage
+filler_placement $fill_cells
 global_connect
 check_antennas -report_file $report_dir/eco1_antenna.rpt
 set violations [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : 0}]
@@ -166,7 +142,6 @@ if {$violations || $antennas} {
 
 set stream [open $report_dir/eco1_repair_changes.txt w]
 puts $stream "cells_new_or_resized $changed"
-puts $stream "fill_removed $unfilled"
 puts $stream "nets_rerouted [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }
 close $stream

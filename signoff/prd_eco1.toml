@@ -22,7 +22,7 @@ built = "build/eco/views/prd_*.lib"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_200176_", "_224218_", "_224216_", "_224215_"]
+except = ["_185866_", "_185899_", "_185901_", "_200176_", "_224122_", "_224129_", "_224215_", "_224216_", "_224218_", "_224363_", "_224365_"]
 reason = "cells of the old cones of the changed registers, left without a load by the new cones"
 
 [[mode]]
