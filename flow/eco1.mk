@@ -125,8 +125,7 @@ eco1-signoff: eco1
 	$(SIGNOFF) run signoff/prd_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
-# close-up of the ECO's cells in the final database: new cells red, the fill put back in their
-# windows yellow, the cells of 1.1 grey
+# close-up of the ECO's cells in the final database: new cells red, the cells of 1.1 grey, fill light
 .PHONY: eco1-picture
 eco1-picture:
 	@mkdir -p build/picture
@@ -134,3 +133,8 @@ eco1-picture:
 	echo "write_def build/picture/eco1.def" >> build/picture/eco1_def.tcl
 	$(OPENROAD) build/picture/eco1_def.tcl > build/picture/eco1_def.log 2>&1
 	$(PYTHON_EXE) flow/eco1_picture.py build/picture/eco1.def runs/r12_eco1_cells.png
+
+# clock table of the ECO's views for the integration notes
+.PHONY: eco1-views-doc
+eco1-views-doc:
+	$(PYTHON) flow/views_clocks.py $(ECO_VIEWS) $(ECO_DB) doc/integration_clocks_eco1.inc

@@ -59,14 +59,14 @@ window = window.enlarged(margin_um, margin_um)
 picture = db.Layout()
 picture.dbu = 0.001
 cell = picture.create_cell("eco")
-layers = {kind: picture.layer(100 + index, 0) for index, kind in enumerate(["fill", "kept", "eco_fill", "new"])}
+layers = {kind: picture.layer(100 + index, 0) for index, kind in enumerate(["fill", "kept", "new"])}
 for name, master, box in placed:
     if not box.overlaps(window):
         continue
     if name.startswith(prefix):
         kind = "new"
     elif "fill" in master:
-        kind = "eco_fill" if name.startswith("ECO1_FILLER") else "fill"
+        kind = "fill"
     else:
         kind = "kept"
     cell.shapes(layers[kind]).insert(box.enlarged(-0.05, -0.05) & window)
@@ -77,7 +77,7 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.show_layout(picture, False)
 view.add_missing_layers()
-colors = {"fill": "#eeeeee", "kept": "#9aa8bc", "eco_fill": "#f6d8a8", "new": "#d03020"}
+colors = {"fill": "#eeeeee", "kept": "#9aa8bc", "new": "#d03020"}
 palette = {picture.get_info(layer).layer: colors[kind] for kind, layer in layers.items()}
 iterator = view.begin_layers()
 while not iterator.at_end():
