@@ -366,7 +366,11 @@ def prove_equal(routed, routed_net, new, new_net, inverted, folder, index):
         stream.write("endmodule\n")
     script = f"read_verilog {path}; hierarchy -top reuse_{index}; proc; opt_clean; sat -prove miter 0 -verify"
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    return result.returncode == 0
+    if result.returncode == 0:
+        return True
+    if "proof did fail" in result.stdout + result.stderr:
+        return False
+    raise SystemExit(f"sat on {path} did not run: {(result.stdout + result.stderr).strip()[-400:]}")
 
 
 def main():

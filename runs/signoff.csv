@@ -14,3 +14,18 @@ prd,setup_slack_ns,0.051043
 prd,synth_cells,121854
 prd,timed_endpoints,28853
 prd,wire_length_um,3.77751e+06
+prd_eco1,bench_pass_cycles,1515
+prd_eco1,bench_search_cycles,33173
+prd_eco1,cell_area_um2,1.10191e+06
+prd_eco1,core_area_um2,3.85909e+06
+prd_eco1,die_area_um2,3.92112e+06
+prd_eco1,excepted_endpoints,328
+prd_eco1,exceptions,8
+prd_eco1,hold_slack_ns,0.049464
+prd_eco1,max_delays_ns,10.51
+prd_eco1,period_ns,8.51
+prd_eco1,power_mw,25.9699
+prd_eco1,setup_slack_ns,0.051044
+prd_eco1,synth_cells,121407
+prd_eco1,timed_endpoints,28853
+prd_eco1,wire_length_um,3.78389e+06
