@@ -132,19 +132,24 @@ early: $(FLOW)/place.odb
 # full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
 # targets on the placed database, scan shift through every chain of the newest database, the
 # four-state check, the stall and clock reports), the hand-off views, then every check of
-# signoff in both modes, recorded in runs/signoff.csv.
+# signoff in both modes, recorded in runs/signoff.csv. The ECO of release 1.2 (flow/eco1.mk) runs
+# from 1.1's final database beside 1.1's checks and sign-off, its log in build/eco/eco1_make.log;
+# its own checks and sign-off follow 1.1's, so that the two --record runs never overlap.
 # Every part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
 signoff: finish
-	status=0; \
+	status=0; mkdir -p $(ECO); \
+	$(MAKE) eco1 > $(ECO)/eco1_make.log 2>&1 & eco=$$!; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	wait $$eco || { echo "ECO 1 failed, see $(ECO)/eco1_make.log"; status=1; }; \
+	tail -40 $(ECO)/eco1_make.log; \
 	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
