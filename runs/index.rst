@@ -421,3 +421,39 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC (862 rules, and the release's three decks) and LVS clean
      - 1,101,653
+   * - :doc:`r12_eco1` (R12a)
+     - 90181cd, ECO 1 on R11's route, two registers
+     - ``signoff`` of prd_eco1: equiv failed (``u_seq.failed``, a reused net that matched by chance)
+     - +0.051
+     - 0
+     - +0.044
+     - 0
+     - no router marker
+     - see record
+   * - :doc:`r12_eco1` (R12b, R12c)
+     - dc98071 (R12b), 2c7296b (R12c)
+     - plan (R12b, superseded by the RTL change); repair (R12c, DPL-0036 on two antenna diodes)
+     -
+     -
+     -
+     -
+     -
+     - see record
+   * - :doc:`r12_eco1` (R12d)
+     - 0f96d92, ECO 1 on R11's route
+     - ``signoff`` of prd_eco1: FAIL on rebuilt alone (views/eco1 not committed yet), mutants open
+     - +0.0510
+     - 0
+     - +0.0495
+     - 0
+     - DRC and LVS clean
+     - 1,101,911
+   * - :doc:`r12_eco1` (R12e)
+     - 9a6053e, release 1.2
+     - ``make signoff`` from a clean clone (1.1 and the ECO), then ``signoff run --release`` of prd_eco1: FAIL on the mutants alone
+     - +0.0510
+     - 0
+     - +0.0495
+     - 0
+     - DRC (862 rules) and LVS clean, both databases
+     - 1,101,911

@@ -8,6 +8,23 @@
 
 Release 1.0 is commit c29a72d, built as run R08 ([runs/r08_useful_skew.rst](runs/r08_useful_skew.rst)). Release 1.1 takes back the clock power and area that R05 to R08 added, without losing a closed check. R09 was the first full run of that flow ([runs/r09_clock_power.rst](runs/r09_clock_power.rst)): clock gates cloned only where an enable needs it, smaller root, delay and leaf buffers, shared ties, SRAM capture registers at the pin strip, and global-route estimates fitted to the extraction, each judged first in trials on R08's databases ([runs/r09_clock_trials.rst](runs/r09_clock_trials.rst)). R10c closed what R09 missed ([runs/r10_eco_closure.rst](runs/r10_eco_closure.rst)), and its views were committed. Release 1.1 is commit d36b738, built as run R11 ([runs/r11_release.rst](runs/r11_release.rst)): `make signoff` as one command in a clean clone on an empty build folder at eight threads (3 hours 27 minutes), which printed `SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record`, then `signoff run signoff/prd.toml --release` on the same build, which printed `SIGNOFF FAIL prd (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults`. Every stage's database of R11 came out byte-equal to R10c's, so the committed views are the release's. **The block is not signed off**: both release runs failed on the mutants alone (25 of 30 against 26), which stay open after four attempts.
 
+Release 1.2 is ECO 1 on release 1.1's routed database: a software abort that finds the result packet open now closes it with ERROR record 3, and a sample drop or late history read that waits for its report takes precedence over a software abort ([doc/plan.rst](doc/plan.rst), Errors and aborts, and Functional ECO of release 1.2). The RTL and testbench changes are patches in `eco/`; 1.1's RTL, constraints and flow scripts are unchanged, and `make` rebuilds 1.1 before it applies the ECO (`flow/eco1.mk`). 1.1 has no spare cells, so this is an all-layer ECO. Release 1.2 is commit 9a6053e, built as run R12e ([runs/r12_eco1.rst](runs/r12_eco1.rst)): `make signoff` as one command in a clean clone on an empty build folder (2 hours 15 minutes), which printed `SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record` and `SIGNOFF OPEN prd_eco1 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record`, then `signoff run signoff/prd_eco1.toml --release` on the same build, which printed `SIGNOFF FAIL prd_eco1 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults`. Both `rebuilt` checks passed, so `views/` (1.1) and `views/eco1` (1.2) are the release's. **Release 1.2 is not signed off either**, for the mutants alone.
+
+| 1.2 figure (R12e, 9a6053e) | Limit or goal | 1.2 | 1.1 in the same run |
+|---|---|---|---|
+| setup, slow | 8.51 ns | +0.0510 ns | +0.0510 ns |
+| hold, fast / slow | 50 ps uncertainty | +0.0495 / +0.160 ns | +0.0438 / +0.141 ns |
+| power / clock power | 30.0 / 12.0 mW | 25.97 / 7.935 mW (estimate: SRAM models) | 25.96 / 7.927 mW |
+| cell area | 1,200,000 um2 | 1,101,911 um2 | 1,101,653 um2 |
+| static IR drop | 2% | 0.0965% (1.158 mV) | 0.0965% |
+| stall group setup | met | +0.464 ns | +0.802 ns |
+| cells added / removed / resized / moved | 80 / 40 / 40 / 0 | 40 / 11 / 1 / 0 | |
+| nets rerouted | 160 | 158 (99 routed by the ECO, 59 neighbours moved by the router) | |
+| DRC, LVS, equiv, rtl, gatesim, frozen | clean, pass | pass (gatesim 24 of 24, frozen 7 of 7) | pass |
+| mutants | 26 of 30 | 25 of 30, open | 25 of 30, open |
+
+To rebuild a release: check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e) beside the locked copy of the limits and testbench, link or make an empty `build/`, and run `make signoff`; for 1.2 that rebuilds 1.1, applies the ECO, and runs both configurations.
+
 | Target | Limit | 1.0 (R08, c29a72d) | 1.1 (R11, d36b738) | Source |
 |---|---|---|---|---|
 | core_clk | 8.51 ns at the slow corner, 5% OCV, 255 ps setup uncertainty | +0.0305 ns, 0 failing endpoints | +0.0510 ns, 0 failing endpoints; typical +1.512, fast +1.702 ns | `signoff` slack |
