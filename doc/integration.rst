@@ -165,3 +165,12 @@ Antennas
 ========
 
 OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver. Inside the block, sign-off's antenna check found no violation in runs R04, R06, R07, R08, R09, R10c and R11 (release 1.1).
+
+Release 1.2
+===========
+
+Release 1.2 (commit 9a6053e, run R12e) is ECO 1 on the layout of release 1.1. Pins, outline, supply straps, clocks, scan chains and port budgets are 1.1's. At the ports one thing changed: a software abort (``CTRL.ENABLE`` written to 0) of an acquisition whose packet is open sends an ERROR record with code 3 and ``res_tlast`` high, behind every record still waiting, and sets no STATUS bit, so a consumer can frame the result stream by ``res_tlast`` alone. 1.1 sent no record there and left the packet open. The hand-off views of 1.2 are written by ``make eco1-views`` under ``build/eco/views``; its LEF and Liberty files are kept under ``views/eco1``, and ``views/`` keeps 1.1's.
+
+R12e measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share rests on the kit's Liberty models and is an estimate), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0495 ns at the fast corner. The clock table of 1.2's views follows; the top balances to these arrivals, as for 1.1.
+
+.. include:: integration_clocks_eco1.inc
