@@ -171,6 +171,8 @@ Release 1.2
 
 Release 1.2 (commit 9a6053e, run R12e) is ECO 1 on the layout of release 1.1. Pins, outline, supply straps, clocks, scan chains and port budgets are 1.1's. At the ports one thing changed: a software abort (``CTRL.ENABLE`` written to 0) of an acquisition whose packet is open sends an ERROR record with code 3 and ``res_tlast`` high, behind every record still waiting, and sets no STATUS bit, so a consumer can frame the result stream by ``res_tlast`` alone. 1.1 sent no record there and left the packet open. The hand-off views of 1.2 are written by ``make eco1-views`` under ``build/eco/views``; its LEF and Liberty files are kept under ``views/eco1``, and ``views/`` keeps 1.1's.
 
+Known defect of 1.2, found after the release (run R13): when the sequencer takes a software abort in the cycle before a history read is found late, ERROR record 3 leaves and STATUS.OVERRUN is also set, where the interface asks for no STATUS bit. The records and ``res_tlast`` framing are unaffected. Software that sees ERROR record 3 with OVERRUN set can clear the bit (write 1 to it) and treat the acquisition as aborted by software. 1.2's layout is not changed for it.
+
 R12e measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share rests on the kit's Liberty models and is an estimate), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0495 ns at the fast corner. The clock table of 1.2's views follows; the top balances to these arrivals, as for 1.1.
 
 .. include:: integration_clocks_eco1.inc

@@ -270,6 +270,8 @@ Where requests meet
      - the ERROR 3 record is queued behind them and leaves last, with ``res_tlast``; BUSY stays high until it has left
    * - CTRL.ENABLE written to 0 in the cycle in which a sample is dropped or a history read is late, or later while that error waits for an unstalled cycle to be reported
      - one ERROR record, with the hardware's code (1 or 2) and its STATUS bit, and no ERROR 3 (release 1.1: during a stall, no record and no STATUS bit; in the cycle of a drop, the STATUS bit without a record)
+   * - CTRL.ENABLE written to 0 in the cycle before a history read is found late
+     - the abort comes first: ERROR record 3 and no STATUS bit. **Known defect of release 1.2**: the history still finds the read late in the next cycle, because the transmitter stops one cycle after the sequencer, and sets OVERRUN, so ERROR record 3 leaves with STATUS.OVERRUN set (run ``overrun``, R13)
    * - CTRL.ENABLE written to 1 again before the ERROR 3 record has left
      - the abort completes and the ERROR record leaves; the engine then starts a new acquisition from idle, whose first record begins a new packet. BUSY stays high throughout and ENABLE stays 1
    * - CTRL.ENABLE written to 0 after the last record has been produced, before it has left the port

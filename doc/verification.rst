@@ -84,6 +84,9 @@ After an abort that ends an acquisition early, the engine must become idle with 
    * - abort against a sample FIFO overflow (sweep)
      - ``overflow``
      - ERROR record 1 with OVERFLOW, or ERROR record 3 with no STATUS bit
+   * - abort against a late history read (sweep, R13)
+     - ``overrun``
+     - TIMING, OFFSET, BSYM 0 and ERROR record 2 with OVERRUN, or ERROR record 3 with no STATUS bit; then a TIMING record that begins a new packet
    * - abort while the last record of ``p1_short`` waits with ``res_tready`` low
      - ``apb_ref``
      - no record, P1SIG leaves with ``res_tlast``, BUSY high until it has left, ACQ_COUNT counts the acquisition
@@ -111,7 +114,26 @@ The first trial of the overflow walk failed on the first RTL patch of 1.2, with 
 
 Sign-off's bench check (``signoff run signoff/prd_eco1.toml --only design,bench``) measured an ``rtl_simulation_s`` of 32.7 s for the twelve runs on the final patch, on a machine shared with other jobs. The runs of 1.1's testbench simulate 18.7 ms together, and those of 1.2's about 1 ms more.
 
-An abort against a late history read (ERROR record 2) is not tested. The case follows the same rule as the overflow in the RTL, but no run places an abort near an overrun.
+With R13's sweep, sign-off's bench check measured an ``rtl_simulation_s`` of 18.5 s for the twelve runs on 1.2's RTL, in which run ``overrun`` stops at the walk's failing trial. On the repaired copy, where the walk runs to its end, run ``overrun`` took 2.5 s against 0.8 s before R13, so all twelve runs stay within about 21 s of the 40 s allowed.
+
+Run ``overrun`` ends with a third sweep (R13), of the abort against a late history read. It runs on ``noise_zero`` with the samples every 4 cycles, the history's own rate, and answers after 64 cycles. At that rate symbol 1's first sample lies more than 3,070 samples back when its forward frame starts, so the first read of that frame is late. ``fft_out_tready`` is held low from the first beat of the inverse frame of symbol 0, which holds the engine, and rises a whole number of core cycles from the reference edge, the first ``core_clk`` edge after the APB edge that takes the CTRL write (the setup edge's core edge varies by a cycle with the phase of the two clocks, the access edge's does not). From that beat the engine reaches the late read in a fixed number of cycles, so each step moves the late read by one core cycle against the abort. Each trial is a new acquisition and must end with exactly one ERROR record that closes the packet after TIMING, OFFSET and BSYM 0 (or after OFFSET, for an abort ahead of BSYM 0): code 2 with STATUS.OVERRUN set, or code 3 with no STATUS bit; STATUS must then read idle with the ACQ_COUNT of the start, and CTRL ENABLE low with STD and CONT as written. The trials:
+
+* ``fft_out_tready`` 4,076 cycles before the reference edge, which puts the abort 100 cycles ahead of the late read on release 1.2: must give ERROR record 3;
+* 4,276 cycles before it, the abort 100 cycles after the late read and 99 after its report: must give ERROR record 2;
+* a walk from 4,177 cycles before it, one cycle a trial, away from the outcome of its first trial until the outcome has changed and for one trial more. The last trial in which the late read comes first has the abort in the cycle of the late read, and the one before it the abort in the next cycle, in which the history reports the read. The walk fails when the outcomes are not ordered, after 40 trials, or when it has not reached both of those cycles. It prints each trial's order, and at its end the offsets of the four orders reached;
+* an acquisition after the walk, aborted after TIMING, whose TIMING record must begin a new packet (each trial's TIMING is checked the same way by the framing monitor).
+
+The history reports a late read in the cycle after it finds it, and no stall can hold that report longer: the core stalls only for a gap inside an FFT answer or for a record that finds the result queue full, and while a forward frame is read no answer is owed and no record is made. The three sweeps' notion of a report that waits through stalled cycles therefore applies to the sample drop only; for the history the wait is the one cycle that the walk reaches. This rests on reading the RTL and on the timelines of the trials, not on a proof.
+
+On release 1.2's RTL the walk fails at its third trial, with the abort one cycle ahead of the late read (R13)::
+
+    abort against a late history read: fft_out_tready -4076 cycles from the reference edge, abort first
+    abort against a late history read: fft_out_tready -4276 cycles from the reference edge, late read first
+    abort against a late history read: fft_out_tready -4177 cycles from the reference edge, late read first
+    abort against a late history read: fft_out_tready -4176 cycles from the reference edge, late read first
+    BENCH FAIL abort against a late history read (fft_out_tready -4175 cycles from the reference edge): ERROR record 3 with STATUS 00000020
+
+The sequencer takes the abort, and in the next cycle the transmitter, which stops one cycle later, starts the forward frame, whose first read the history finds late and reports. ERROR record 3 leaves with OVERRUN set, which the interface document now lists as a known defect of release 1.2; the run stays failing, with its rows in ``signoff/pending``. The orders before it passed: the abort 100 cycles ahead (ERROR record 3, no STATUS bit), 99 cycles after the report (ERROR record 2 and OVERRUN), in the cycle of the report and in the cycle of the late read (ERROR record 2 and OVERRUN). On a copy of 1.2's RTL outside the repository in which ``u_front.u_hist.overrun_pending`` is set only while ``run`` is high, all twelve runs passed and the walk reached every order (abort first at -4175 and -4174); with ``overrun_seen`` of the history also reduced to the reported overrun on that copy, the walk failed with the abort in the late read's cycle (``-4176 ...: ERROR record 3 with STATUS 00000020``); on release 1.1's RTL the first trial failed (``no ERROR record after 2 records``), since 1.1 sends no ERROR record 3.
 
 Timing reports
 ==============

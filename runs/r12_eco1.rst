@@ -186,6 +186,6 @@ Both columns are from R12e: ``prd`` on 1.1's final database and ``prd_eco1`` on 
 Not run or not checked
 ----------------------
 
-* An abort in the same cycle as a history overrun (ERROR 2) is not tested; the overflow case is (doc/verification.rst).
+* An abort against a history overrun (ERROR 2) was not tested in R12. R13 (:doc:`r13_history_abort`) added the walk to run ``overrun`` and found a defect of release 1.2: an abort taken in the cycle before a late history read ends with ERROR record 3 and STATUS.OVERRUN set.
 * The mutants stay open at 25 of 30 (``signoff/pending``).
 * The detailed router moves neighbours' wires when it routes the ECO's nets (59 nets beyond the 99 that the ECO routed); no setting of the splice was tried that holds them.
