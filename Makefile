@@ -3,6 +3,14 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
+# The standard cells' Liberty files come from the flow's platform under $FLOW_HOME, every other kit
+# view from $PDK_ROOT (scripts/check_env --list names each file). A missing variable or file stops
+# make here with one line naming the variable, before any target runs.
+ENV_PROBLEM := $(shell scripts/check_env || echo "scripts/check_env did not run")
+ifneq ($(ENV_PROBLEM),)
+$(error $(ENV_PROBLEM))
+endif
+
 # checks
 
 .PHONY: xcheck
@@ -169,7 +177,20 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: cases-check rtl-signoff eco1-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+
+# the check of the environment, seen to stop make with each variable unset or wrong
+.PHONY: env-check-test
+env-check-test:
+	@mkdir -p build
+	@for case in "-u FLOW_HOME" "FLOW_HOME=/nonexistent" "-u PDK_ROOT" "PDK_ROOT=$(CURDIR)"; do \
+	    variable=$${case#-u }; variable=$${variable%%=*}; \
+	    if env $$case $(MAKE) --no-print-directory cases-check > build/env_check_test.log 2>&1; then \
+	        echo "make ran with $$case"; exit 1; fi; \
+	    grep -q "^Makefile:[0-9]*: \*\*\* $$variable" build/env_check_test.log \
+	        || { echo "no line naming $$variable with $$case:"; cat build/env_check_test.log; exit 1; }; \
+	    echo "env $$case: $$(head -1 build/env_check_test.log)"; \
+	done
 
 # hand-off views and the project's timing reports, each in a file of its own
 include scripts/reports.mk
