@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded run, R11 (release 1.1, every check in one run); R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs, R12e's of ``prd`` and ``prd_eco1`` (release 1.2; those of ``prd`` equal R11's, release 1.1); R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -456,4 +456,13 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - +0.0495
      - 0
      - DRC (862 rules) and LVS clean, both databases
+     - 1,101,911
+   * - :doc:`r13_history_abort`
+     - main from fda6fcf, with release 1.2's flow inputs
+     - 1.1 and ECO 1 rebuilt to GDS, every database byte-equal to R12e's; ``signoff --only gatesim`` of prd_eco1 with R13's walk: the walk fails on the final netlist as in RTL (a defect of 1.2, open)
+     - +0.051
+     - 0
+     - +0.049
+     - 0
+     - not run (R12e's databases)
      - 1,101,911

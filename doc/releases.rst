@@ -1,0 +1,109 @@
+========
+Releases
+========
+
+Each release of ``prd`` is one commit, built by one run whose record is in ``runs/``. A release is rebuilt from its commit with ``make signoff`` on an empty build folder, in a checkout that sits beside the locked copy of the limits and testbench, since sign-off's ``lock`` check compares with that copy (elsewhere the check reads N/A). The verdicts below are the last lines that ``signoff`` printed; only ``SIGNOFF PASS`` is signed off, and no release of ``prd`` has been.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - ``make signoff``
+     - ``signoff run --release``
+     - Release run
+   * - 1.0
+     - c29a72d
+     - R08 (:doc:`../runs/r08_useful_skew`)
+     - OPEN on the mutants
+     - FAIL on the mutants
+     - five hours (clean checkout of 4aad6c7, whose flow inputs equal c29a72d's)
+   * - 1.1
+     - d36b738
+     - R11 (:doc:`../runs/r11_release`)
+     - OPEN on the mutants
+     - FAIL on the mutants
+     - 3 hours 27 minutes, then 19.5 minutes
+   * - 1.2
+     - 9a6053e
+     - R12e (:doc:`../runs/r12_eco1`)
+     - OPEN on the mutants, ``prd`` and ``prd_eco1``
+     - FAIL on the mutants (``prd_eco1``)
+     - 2 hours 15 minutes, then 10 minutes
+
+Release 1.0
+===========
+
+Commit c29a72d, built as run R08 (:doc:`../runs/r08_useful_skew`).
+
+What it is: the full design: the specification, interfaces and review table, including the six cases of the second review; the RTL at six lanes, frozen at 690cd62 but for the FFT output buffer (77e8df8) that R04's report called for, with its bit-exact model and generated cases; the testbench, whose twelve runs pass on the RTL and on the netlists and which is now locked; the constraints of the modes ``func`` and ``shift``, and the flow from synthesis to GDS with an ECO stage, whose useful skew at the clock gates closed the last setup paths in R08 and which buffers SRAM outputs near their capacitance limit.
+
+``signoff run signoff/prd.toml -j 8 --record`` on R08's build printed::
+
+    SIGNOFF OPEN prd (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record
+
+``lock`` was not applicable because that clone lay outside the folder that holds the locked limits. ``signoff run signoff/prd.toml --release`` on the same build printed::
+
+    SIGNOFF FAIL prd (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults
+
+The mutants caught 25 of 30 (83.3% against the release bar of 85%), control 19 of 20.
+
+Figures of R08 (sign-off unless named): setup +0.0305 ns at the slow corner with 0 failing endpoints, typical +1.514 and fast +1.703 ns; hold +0.0547 ns (fast); stall group +0.620 ns over 2,008 endpoints (``make stall-report``); placement stage +0.078 ns; the flow's final stage against sign-off +0.031 against +0.0305 ns on setup and +0.064 against +0.0547 ns on hold; 58,984 logic cells after synthesis; power 36.40 mW and clock network power 18.28 mW at the typical corner on the workload run (estimates: the SRAMs' share rests on the kit's Liberty models); cell area 1,261,032 um2; macro area 900,614 um2; utilization 56.0%; outline met at 1.599:1; 0 overflow, 0 router markers, 0 antenna violations; clock insertion 2.05 ns mean and 0.49 ns skew at the registers at the slow corner (``make clock-report``); clock slew 104.2 ps at typical; port register skew 0.232 ns; electrical limits met in both modes; crossings pass; rtl, equiv and gatesim pass; static IR drop 0.097% (1.16 mV); DRC clean on all eight decks of the kit's deck (and the release run's three), LVS clean; coverage 99.06% of lines and 97.37% of branches. The clock breakdown (``make power-report``) is in :doc:`../runs/r08_breakdown`.
+
+Rebuild: ``git checkout c29a72d``, an empty ``build/``, ``make signoff``. A clean checkout of 4aad6c7, whose flow inputs equal c29a72d's, took five hours at the default eight threads.
+
+Release 1.1
+===========
+
+Commit d36b738, built as run R11 (:doc:`../runs/r11_release`).
+
+What changed and why: release 1.1 takes back the clock power and area that R05 to R08 added, without losing a closed check, and meets the goals of 30.0 mW power, 12.0 mW clock network power and 1,200,000 um2 cell area. R09 was the first full run of that flow (:doc:`../runs/r09_clock_power`): clock gates cloned only where an enable needs it, smaller root, delay and leaf buffers, shared ties, SRAM capture registers at the pin strip, and global-route estimates fitted to the extraction, each judged first in trials on R08's databases (:doc:`../runs/r09_clock_trials`). R10c closed the setup and electrical items that R09 missed (:doc:`../runs/r10_eco_closure`), and its views were committed. Every stage's database of R11 came out byte-equal to R10c's, so the committed views are the release's.
+
+``make signoff`` as one command in a clean clone on an empty build folder at eight threads took 3 hours 27 minutes: two hours of flow, 13 minutes of the project's checks and views, and 73 minutes of ``signoff``, which its DRC (862 rules) set. It printed::
+
+    SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+``signoff run signoff/prd.toml --release`` on the same build (19.5 minutes) printed::
+
+    SIGNOFF FAIL prd (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+Figures of R11 (sign-off unless named): setup +0.0510 ns at the slow corner with 0 failing endpoints, typical +1.512 and fast +1.702 ns; hold +0.0437 ns (fast); stall group +0.802 ns over 1,420 endpoints (133 clock gates, 6 ``A_MEN``, 1,281 register inputs); placement stage +0.072 ns; the flow's final stage against sign-off +0.051 against +0.0510 ns on setup and +0.044 against +0.0437 ns on hold; 58,984 logic cells after synthesis (the same netlist as 1.0); power 25.96 mW and clock network power 7.93 mW (estimates, as above); cell area 1,101,653 um2; macro area 900,614 um2; utilization 51.9%; outline met; 0 overflow, 0 router markers, 0 antenna violations; clock insertion 2.36 ns mean and 0.86 ns skew; clock slew 114.0 ps; port register skew 0.118 ns; electrical limits met in both modes; crossings pass; rtl, equiv and 24 gate-level runs pass; static IR drop 0.0965% (1.158 mV); DRC clean (862 rules with the kit's extra rules in ``make signoff``, and the release run's three decks), LVS clean; coverage as 1.0; mutants 25 of 30, control 19 of 20, the same five survivors. ``runs/signoff.csv`` holds the figures of R11's ``--record`` run; R10c's clock breakdown is the release's.
+
+Closed in 1.1 beside the goals: setup and the electrical limits, which R09 missed and R10c and R11 meet; the ECO's detailed route sweeping the die for thousands of markers, whose cause was the clock tree's non-default rule read back from the database (:doc:`../runs/r10_eco_closure`). The floorplan check, the scan shift simulation and the four-state check pass on R08, R10c and R11.
+
+Left open in 1.1, and still open:
+
+* The mutants: 25 of 30 against 26. None of the five survivors shows at the ports under any input the block accepts within a run the bench can afford, and the bench's twelve runs then took 39.5 s of the 40 s allowed. A fourth attempt bound a checker of the specification's rule that ``A_REN`` and ``A_WEN`` are never high together onto the SRAM's pins; sign-off's design check rejects that as a reach inside the design (``bench/inside``). Four different attempts have missed this target.
+* The ECO's session reads a path through a new long-wire buffer a buffer's delay worse than it is (the driver keeps its extracted wire until the next extraction): R10c's ECO read -0.222 ns where its finished database read +0.051 ns. No later ECO step repairs on that reading, but the figures of ``eco_repeat`` and ``eco_limits`` are pessimistic for those paths.
+* The ECO's detailed route still walks the whole die in its first two iterations, about 3 minutes each, for some 130 nets.
+* Synthesis uses array multipliers and ripple carries. With Booth multipliers or Kogge-Stone carries sign-off's rtl check failed about 2,000 registers, and whether those differences are real was not settled (:doc:`../runs/r07_route_repair_liberty`). The outline is frozen at die 2,499.6 x 1,568.7 um (3.92 mm2), derived in the specification (Area and outline).
+
+Rebuild: ``git checkout d36b738`` beside the locked copy, an empty ``build/``, ``make signoff``.
+
+Release 1.2
+===========
+
+Commit 9a6053e, built as run R12e (:doc:`../runs/r12_eco1`).
+
+What changed and why: ECO 1 on release 1.1's routed database. A software abort that finds the result packet open now closes it with ERROR record 3, so that the stream can be framed by ``res_tlast`` alone, and a sample drop or late history read that waits for its report takes precedence over a software abort, so that the ERROR record and the STATUS bits agree (the specification, Errors and aborts, and Functional ECO of release 1.2). The RTL and testbench changes are patches in ``eco/``; 1.1's RTL, constraints and flow scripts are unchanged, and ``make`` rebuilds 1.1 before it applies the ECO (``flow/eco1.mk``). 1.1 has no spare cells, so this is an all-layer ECO. ``make signoff`` runs the ECO beside 1.1's checks and sign-off.
+
+``make signoff`` as one command in a clean clone on an empty build folder took 2 hours 15 minutes (1.1's flow 48 minutes, the ECO 17 minutes beside 1.1's checks, the two DRC runs about 37 minutes each) and printed::
+
+    SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN prd_eco1 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+``signoff run signoff/prd_eco1.toml --release`` on the same build (10 minutes) printed::
+
+    SIGNOFF FAIL prd_eco1 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+Both ``rebuilt`` checks passed, so ``views/`` (1.1) and ``views/eco1`` (1.2) are the release's. The figures of R12e, 1.2 against 1.1 in the same run: setup +0.0510 / +0.0510 ns; hold at fast and slow +0.0495 and +0.160 / +0.0438 and +0.141 ns; power 25.97 / 25.96 mW and clock network power 7.935 / 7.927 mW (estimates, as above); cell area 1,101,911 / 1,101,653 um2; static IR drop 0.0965% (1.158 mV) for both; stall group +0.464 / +0.802 ns; DRC, LVS, equiv, rtl, gatesim (24 of 24) and frozen (7 of 7) pass; mutants 25 of 30, open, for both. The ECO's frozen figures against 1.1's final database: 40 cells added (goal at most 80), 11 removed (40), 1 resized (40), 0 moved (0), 158 nets rerouted (160), of which the ECO routed 99 and the detailed router moved 59 neighbours. R12e also gives the SHA-256 sums of every database, against which a rebuild can be compared.
+
+After the release, run R13 (:doc:`../runs/r13_history_abort`) added to the testbench patch a walk of the abort across a late history read, and found that an abort taken in the cycle before the late read ends with ERROR record 3 and STATUS.OVERRUN set, a defect of release 1.2 that is listed in ``signoff/pending`` and in the interface document and is not repaired in 1.2.
+
+Rebuild: ``git checkout 9a6053e`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies the ECO, and runs both configurations.
+
+Continuous integration
+======================
+
+CI runs ``.ci/run``, which installs what it needs and runs ``make -j 4 ci``. Times of that command measured from clean clones with an empty HOME: 752a33f 16.5 minutes, e49fb1f 18 minutes, 2f7a9cc 15.5 minutes, c897cdc 15 minutes, d36b738 (release 1.1) 15 minutes, 34adde9 13.5 minutes. The current figure, with ``prd_eco1``'s checks in CI, is in the README.
