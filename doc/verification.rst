@@ -135,6 +135,8 @@ On release 1.2's RTL the walk fails at its third trial, with the abort one cycle
 
 The sequencer takes the abort, and in the next cycle the transmitter, which stops one cycle later, starts the forward frame, whose first read the history finds late and reports. ERROR record 3 leaves with OVERRUN set, which the interface document now lists as a known defect of release 1.2; the run stays failing, with its rows in ``signoff/pending``. The orders before it passed: the abort 100 cycles ahead (ERROR record 3, no STATUS bit), 99 cycles after the report (ERROR record 2 and OVERRUN), in the cycle of the report and in the cycle of the late read (ERROR record 2 and OVERRUN). On a copy of 1.2's RTL outside the repository in which ``u_front.u_hist.overrun_pending`` is set only while ``run`` is high, all twelve runs passed and the walk reached every order (abort first at -4175 and -4174); with ``overrun_seen`` of the history also reduced to the reported overrun on that copy, the walk failed with the abort in the late read's cycle (``-4176 ...: ERROR record 3 with STATUS 00000020``); on release 1.1's RTL the first trial failed (``no ERROR record after 2 records``), since 1.1 sends no ERROR record 3.
 
+Sign-off's ``gatesim`` on the patched synthesis netlist and on the ECO's final netlist, rebuilt byte-equal to R12e's, fails run ``overrun`` at the same trial with the same line from all four starts, and passes the other eleven runs (R13).
+
 Timing reports
 ==============
 
