@@ -4,7 +4,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_STAMPS := $(ECO_FLOW)/stamps
 eco_stamp = $(addprefix $(ECO_STAMPS)/,$(addsuffix .sha,$(1)))
 
@@ -13,23 +13,24 @@ $(ECO_STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the copy is made afresh each time, and a file is rewritten only when its content changes
+# the copy is made afresh each time, in a folder of its own, and a file is rewritten only when its
+# content changes
 .PHONY: eco-source
 eco-source:
-	@rm -rf $(ECO)/src.new
-	@mkdir -p $(ECO)/src.new $(ECO_SRC)
-	@cp -r rtl tb model design.json $(ECO)/src.new/
-	@for file in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO)/src.new --no-backup-if-mismatch < $$file || { echo "$$file does not apply"; exit 1; }; \
-	done
-	@$(PYTHON) -c 'import json, sys; \
+	@mkdir -p $(ECO_SRC)
+	@copy=$$(mktemp -d $(ECO)/src.XXXXXX); \
+	cp -r rtl tb model design.json $$copy/; \
+	for file in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $$copy --no-backup-if-mismatch < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done; \
+	$(PYTHON) -c 'import json, sys; \
 	    path, prefix = sys.argv[1:]; design = json.load(open(path)); \
 	    design["files"] = [prefix + name for name in design["files"]]; \
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["model"] = prefix + design["model"]; \
-	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(ECO)/src.new/design.json $(ECO_SRC)/
-	@rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
-	@rm -rf $(ECO)/src.new
+	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $$copy/design.json $(ECO_SRC)/; \
+	rsync -rc --delete $$copy/ $(ECO_SRC)/; \
+	rm -rf $$copy
 	@echo "$(ECO_SRC): sources with $(ECO_PATCHES)"
 
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
@@ -49,17 +50,17 @@ $(ECO_FLOW)/prd_synth.v: $(call eco_stamp,$(ECO_SRC)/design.json $(ECO_RTL) flow
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(ECO_FLOW)/eco1_plan.tcl: $(call eco_stamp,$(FLOW)/final.v $(ECO_FLOW)/prd_synth.v flow/eco1_plan.py)
+$(ECO_FLOW)/eco1_plan.tcl: $(call eco_stamp,$(FLOW)/final.v $(ECO_FLOW)/prd_synth.v flow/eco_plan.py)
 	@mkdir -p $(ECO_FLOW)/reports
-	$(PYTHON) flow/eco1_plan.py --routed $(FLOW)/final.v --new $(ECO_FLOW)/prd_synth.v --liberty $(ECO_LIBERTY) \
+	$(PYTHON) flow/eco_plan.py --prefix eco1 --routed $(FLOW)/final.v --new $(ECO_FLOW)/prd_synth.v --liberty $(ECO_LIBERTY) \
 	    --tcl $@.new --report $(ECO_FLOW)/reports/eco1_plan.txt > $(ECO_FLOW)/logs/eco1_plan.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/eco1_plan.log; exit 1; }
 	@mv $@.new $@
 	@head -5 $(ECO_FLOW)/reports/eco1_plan.txt
 
 # the cones spliced into the routed database of 1.1, placed and routed with every other cell held
-$(ECO_FLOW)/route.odb: $(call eco_stamp,$(FLOW)/final.odb $(ECO_FLOW)/eco1_plan.tcl flow/eco1.tcl $(FLOW_COMMON) $(SDC_FILES))
-	PRD_BUILD=$(ECO_FLOW) PRD_ECO_START=$(FLOW)/final.odb $(OPENROAD) flow/eco1.tcl > $(ECO_FLOW)/logs/eco1.log 2>&1 \
+$(ECO_FLOW)/route.odb: $(call eco_stamp,$(FLOW)/final.odb $(ECO_FLOW)/eco1_plan.tcl flow/eco_splice.tcl $(FLOW_COMMON) $(SDC_FILES))
+	PRD_BUILD=$(ECO_FLOW) PRD_ECO=eco1 PRD_ECO_START=$(FLOW)/final.odb $(OPENROAD) flow/eco_splice.tcl > $(ECO_FLOW)/logs/eco1.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/eco1.log; exit 1; }
 	@cat $(ECO_FLOW)/reports/eco1_route_summary.txt
 
@@ -71,10 +72,10 @@ eco1-route: eco1-plan
 	$(MAKE) $(ECO_FLOW)/route.odb
 
 # repairs on the extraction of the patched database, fill, and the views of 1.1's finish stage
-$(ECO_FLOW)/eco.odb: $(call eco_stamp,$(ECO_FLOW)/route.odb flow/eco_extract.tcl flow/eco1_repair.tcl $(FLOW_COMMON) $(SDC_FILES))
+$(ECO_FLOW)/eco.odb: $(call eco_stamp,$(ECO_FLOW)/route.odb flow/eco_extract.tcl flow/eco_repair.tcl $(FLOW_COMMON) $(SDC_FILES))
 	PRD_BUILD=$(ECO_FLOW) $(OPENROAD) flow/eco_extract.tcl > $(ECO_FLOW)/logs/eco_extract.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/eco_extract.log; exit 1; }
-	PRD_BUILD=$(ECO_FLOW) $(OPENROAD) flow/eco1_repair.tcl > $(ECO_FLOW)/logs/eco1_repair.log 2>&1 \
+	PRD_BUILD=$(ECO_FLOW) PRD_ECO=eco1 $(OPENROAD) flow/eco_repair.tcl > $(ECO_FLOW)/logs/eco1_repair.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/eco1_repair.log; exit 1; }
 	@cat $(ECO_FLOW)/reports/eco1_before_summary.txt $(ECO_FLOW)/reports/eco_summary.txt
 
@@ -94,7 +95,7 @@ eco1: eco1-repair
 ECO_DB := $(ECO_FLOW)/final.odb
 ECO_VIEWS := $(ECO)/views
 
-.PHONY: eco1-checks eco1-views eco1-views-commit eco1-signoff eco1-rtl-signoff
+.PHONY: eco1-checks eco1-views eco1-views-commit eco1-signoff eco1-signoff-run eco1-rtl-signoff
 eco1-checks:
 	@mkdir -p $(ECO_FLOW)/logs
 	status=0; \
@@ -118,11 +119,17 @@ eco1-rtl-signoff: eco-source
 	$(SIGNOFF) run signoff/prd_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco1_rtl
 
 # the ECO from 1.1's final database to GDS, its checks and views, and every sign-off check
+ECO1_RECORD ?= --record
+
 eco1-signoff: eco1
+	$(MAKE) eco1-signoff-run
+
+# the same on the database as it stands, which starts no flow stage
+eco1-signoff-run:
 	status=0; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-views || status=1; \
-	$(SIGNOFF) run signoff/prd_eco1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/prd_eco1.toml -j $(SIGNOFF_JOBS) $(ECO1_RECORD) || status=1; \
 	exit $$status
 
 # close-up of the ECO's cells in the final database: new cells red, the cells of 1.1 grey, fill light
@@ -132,7 +139,7 @@ eco1-picture:
 	echo "read_db $(ECO_DB)" > build/picture/eco1_def.tcl
 	echo "write_def build/picture/eco1.def" >> build/picture/eco1_def.tcl
 	$(OPENROAD) build/picture/eco1_def.tcl > build/picture/eco1_def.log 2>&1
-	$(PYTHON_EXE) flow/eco1_picture.py build/picture/eco1.def runs/r12_eco1_cells.png
+	$(PYTHON_EXE) flow/eco_picture.py build/picture/eco1.def runs/r12_eco1_cells.png eco1_cell_
 
 # clock table of the ECO's views for the integration notes
 .PHONY: eco1-views-doc

@@ -6,7 +6,8 @@ read_db $::env(PRD_ECO_START)
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_parasitics_model $global_route_cap_scale
-source $build_dir/eco1_plan.tcl
+set eco $::env(PRD_ECO)
+source $build_dir/${eco}_plan.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +27,7 @@ proc net_pins {net} {
 }
 
 # Fill is taken out here and put back once, at the end of the repair stage, where the same filler
-# placement gives the cells of 1.1 wherever nothing changed. The antenna diodes and the repairs
+# placement gives the fill of the start wherever nothing changed. The antenna diodes and the repairs
 # need free sites next to the pins that they serve, which windows around the new cells missed
 # (DPL-0036 on two diodes in a trial).
 remove_fillers
@@ -49,7 +50,7 @@ foreach cell $eco_cells {
     foreach {pin name} $pins {
         set net [find_object Net $name]
         if {$net eq "NULL"} {
-            if {![string match eco1_net_* $name]} { error "net $name of the plan is not in the database" }
+            if {![string match ${eco}_net_* $name]} { error "net $name of the plan is not in the database" }
             set net [odb::dbNet_create $block $name]
         }
         [$inst findITerm $pin] connect $net
@@ -94,7 +95,7 @@ while {[llength $released]} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
 }
-puts "eco1: [dict size $added] cells added, [llength $removed] cells removed"
+puts "$eco: [dict size $added] cells added, [llength $removed] cells removed"
 
 # Each new cell goes to the mean of the pins that it shares with placed cells, repeated so that
 # cells between new cells settle between their neighbours.
@@ -149,7 +150,7 @@ dict for {name inst} $added {
     lassign [dict get $locations $name] x y
     lassign [$inst getLocation] placed_x placed_y
     set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
-    puts [format "eco1: %s %s at (%.2f, %.2f), %.1f um from its target" $name [[$inst getMaster] getName] \
+    puts [format "%s: %s %s at (%.2f, %.2f), %.1f um from its target" $eco $name [[$inst getMaster] getName] \
               [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $distance]
 }
 
@@ -169,23 +170,23 @@ foreach net [dict values $touched] {
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} { $net setNonDefaultRule NULL }
 }
-puts "eco1: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco1_congestion.rpt
+puts "$eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/${eco}_congestion.rpt
 
 set diode sg13g2_antennanp
-detailed_route -output_drc $report_dir/eco1_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${eco}_drc.rpt -verbose 1
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
     repair_antennas $diode
-    detailed_route -output_drc $report_dir/eco1_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${eco}_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 set antennas [ant::antenna_violation_count]
 if {$violations || $antennas} {
-    write_db $build_dir/eco1_failed.odb
-    error "after the eco1 route: $violations DRC violations, $antennas antenna violations"
+    write_db $build_dir/${eco}_failed.odb
+    error "after the $eco route: $violations DRC violations, $antennas antenna violations"
 }
 
-set stream [open $report_dir/eco1_changes.txt w]
+set stream [open $report_dir/${eco}_changes.txt w]
 puts $stream "start $::env(PRD_ECO_START)"
 puts $stream "cells_added [dict size $added]"
 puts $stream "cells_removed [llength $removed]"
@@ -195,5 +196,5 @@ foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }
 close $stream
 
 estimate_parasitics -global_routing
-report_stage eco1_route
+report_stage ${eco}_route
 write_db $build_dir/route.odb

@@ -8,7 +8,8 @@ read_constraints $flow_sdc
 set_parasitics_model $global_route_cap_scale
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 read_corner_parasitics route
-report_stage eco1_before
+set eco $::env(PRD_ECO)
+report_stage ${eco}_before
 
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -27,10 +28,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Repairs act only on what the patch broke. 1.1 met every limit with setup +0.051 ns and hold
-# +0.044 ns on this extraction, so timing is repaired only below a margin of zero, and a limit only
-# on the nets that the splice routed again. The flow counts antenna diodes as fanout, so a few nets
-# of 1.1 read over the fanout limit here that sign-off passes.
+# Repairs act only on what the patch broke. The start met every limit on this extraction (1.1 at
+# setup +0.051 ns and hold +0.044 ns, 1.2 at +0.051 and +0.049 ns), so timing is repaired only below
+# a margin of zero, and a limit only on the nets that the splice routed again. The flow counts
+# antenna diodes as fanout, so a few nets of the start read over the fanout limit here that sign-off
+# passes.
 proc limit_violators {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set pins {}
@@ -40,7 +42,7 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 set spliced {}
-set stream [open $report_dir/eco1_changes.txt]
+set stream [open $report_dir/${eco}_changes.txt]
 foreach line [split [read $stream] \n] {
     if {[lindex $line 0] eq "rerouted"} { dict set spliced [lindex $line 1] 1 }
 }
@@ -51,10 +53,10 @@ foreach name [limit_violators] {
     if {[llength $net] && [dict exists $spliced [get_full_name $net]]} {
         lappend own $name
     } else {
-        puts "eco1 repair: $name over a limit on a net of 1.1, left as it is"
+        puts "$eco repair: $name over a limit on a net of the start, left as it is"
     }
 }
-puts "eco1 repair: [llength $own] pins over a limit on the ECO's nets: $own"
+puts "$eco repair: [llength $own] pins over a limit on the ECO's nets: $own"
 proc stronger {master} {
     if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} { return "" }
     foreach next {2 4 8 16} {
@@ -80,7 +82,7 @@ if {[worst_slack slow max] < 0} {
 if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
     repair_timing -hold -hold_margin 0
 }
-report_stage eco1_repaired
+report_stage ${eco}_repaired
 
 set locked {}
 set kept [dict create]
@@ -97,7 +99,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
-puts "eco1 repair: $changed cells new or resized"
+puts "$eco repair: $changed cells new or resized"
 
 set touched {}
 foreach net [$block getNets] {
@@ -117,30 +119,30 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco1 repair: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco1_repair_congestion.rpt
+puts "$eco repair: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/${eco}_repair_congestion.rpt
 
 set diode sg13g2_antennanp
 if {[dict size $touched]} {
-    detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${eco}_repair_drc.rpt -verbose 1
     for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
         repair_antennas $diode
-        detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -verbose 1
+        detailed_route -output_drc $report_dir/${eco}_repair_drc.rpt -verbose 1
     }
 }
 
 # fill once, with the filler placement of the flow's route stage
 filler_placement $fill_cells
 global_connect
-check_antennas -report_file $report_dir/eco1_antenna.rpt
+check_antennas -report_file $report_dir/${eco}_antenna.rpt
 set violations [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : 0}]
 set antennas [ant::antenna_violation_count]
 if {$violations || $antennas} {
     write_db $build_dir/eco_failed.odb
-    error "after the eco1 repair: $violations DRC violations, $antennas antenna violations"
+    error "after the $eco repair: $violations DRC violations, $antennas antenna violations"
 }
 
-set stream [open $report_dir/eco1_repair_changes.txt w]
+set stream [open $report_dir/${eco}_repair_changes.txt w]
 puts $stream "cells_new_or_resized $changed"
 puts $stream "nets_rerouted [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts $stream "rerouted $name" }

@@ -381,7 +381,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="plan for the ECO session")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", required=True, help="name of the ECO, which starts each new cell and net name")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-fanout", type=int, default=8, help="the constraints' fanout limit")
     parser.add_argument("--words", type=int, default=WORDS, help="random words of 64 bits")
@@ -536,7 +536,7 @@ def main():
 
     # Every reused net is proved equal to the net of the new netlist that it replaces. A net that
     # fails (equal on the random words by chance) is barred, and the cones are planned again.
-    proof_folder = Path(args.tcl).parent / "eco1_proofs"
+    proof_folder = Path(args.tcl).parent / f"{args.prefix}_proofs"
     proof_folder.mkdir(parents=True, exist_ok=True)
     forbidden = set()
     proved = {}
@@ -557,7 +557,7 @@ def main():
         raise SystemExit("reused nets still disproved after 10 plans")
 
     with open(args.tcl, "w") as stream:
-        stream.write("# written by flow/eco1_plan.py\n")
+        stream.write("# written by flow/eco_plan.py\n")
         stream.write("set eco_cells {\n")
         for name, master, connections, origin in new_cells:
             pairs = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
