@@ -271,7 +271,15 @@ Where requests meet
    * - CTRL.ENABLE written to 0 in the cycle in which a sample is dropped or a history read is late, or later while that error waits for an unstalled cycle to be reported
      - one ERROR record, with the hardware's code (1 or 2) and its STATUS bit, and no ERROR 3 (release 1.1: during a stall, no record and no STATUS bit; in the cycle of a drop, the STATUS bit without a record)
    * - CTRL.ENABLE written to 0 in the cycle before a history read is found late
-     - the abort comes first: ERROR record 3 and no STATUS bit. **Known defect of release 1.2**: the history still finds the read late in the next cycle, because the transmitter stops one cycle after the sequencer, and sets OVERRUN, so ERROR record 3 leaves with STATUS.OVERRUN set (run ``overrun``, R13)
+     - the abort comes first: ERROR record 3 and no STATUS bit, and the late read is not reported (run ``overrun``, R13). **Known defect of release 1.2, repaired in release 1.3**: the history still finds the read late in the next cycle, because the transmitter stops one cycle after the sequencer, and sets OVERRUN, so ERROR record 3 leaves with STATUS.OVERRUN set
+   * - Sample dropped with its report ahead of the cycle in which a history read is found late
+     - ERROR record 1 and OVERFLOW alone, and the late read is not reported (run ``overrun``, R14). Release 1.2 also sets OVERRUN when the late read follows in the next cycle
+   * - Sample dropped in the cycle before a history read is found late, in that cycle, or in the cycle in which the late read is reported
+     - ERROR record 1 with both OVERFLOW and OVERRUN set, as in release 1.2 (run ``overrun``, R14)
+   * - History read found late, with no sample dropped up to the cycle of its report
+     - ERROR record 2 and OVERRUN alone. Samples that arrive after the abort are not taken (run ``overrun``, R14)
+   * - Core reset while a late history read waits for its report
+     - no ERROR record, no error bit in STATUS after the reset, and the flush follows (run ``overrun``, R14)
    * - CTRL.ENABLE written to 1 again before the ERROR 3 record has left
      - the abort completes and the ERROR record leaves; the engine then starts a new acquisition from idle, whose first record begins a new packet. BUSY stays high throughout and ENABLE stays 1
    * - CTRL.ENABLE written to 0 after the last record has been produced, before it has left the port

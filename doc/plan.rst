@@ -303,7 +303,37 @@ A software abort stops the engine in the same way and sets no STATUS bit. The re
 
 A dropped sample or a late history read is reported to the sequencer in the first cycle without a stall, so it can wait several cycles. A software abort in the cycle of the drop or the late read, or while it waits, ends as that error's abort: one ERROR record with its code, and its STATUS bit. The ERROR record and the STATUS bits therefore always agree, and a sample dropped while the engine runs always sets ``STATUS.OVERFLOW``.
 
+The sequencer stops the acquisition in the cycle in which it takes an abort (``u_seq.run`` falls at the end of that cycle), and FFT transmit stops its history reads one cycle later. The history therefore reports a late read only while ``run`` is high. A read that it finds late in the cycle after the abort is not reported, because the abort's record and STATUS bits are already decided. A read found late in the abort's cycle or before it is reported, also when the report waits for an unstalled cycle after the abort. A sample can only be dropped while ``run`` is high. When a drop and a late read are both seen by the abort, the ERROR record has code 1 and both STATUS bits are set, since each bit records its own event. ``run`` falls in the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - software abort taken in the cycle before a read is found late
+     - ERROR record 3 and no STATUS bit, and the late read is not reported
+   * - software abort in the late read's cycle or in the cycle of its report
+     - ERROR record 2 and ``STATUS.OVERRUN``
+   * - normal end of an acquisition without ``CTRL.CONT``
+     - nothing to report. ``run`` falls after the last record has been produced, when every forward frame has been read, because each frame's bins return before the passes that follow it. With ``CTRL.CONT`` set ``run`` stays high
+   * - sample drop reported before the cycle in which a read is found late
+     - ERROR record 1 and ``STATUS.OVERFLOW`` alone, and the late read is not reported
+   * - sample drop in the cycle before the late read's cycle, in that cycle, or in the cycle of its report
+     - ERROR record 1 with ``STATUS.OVERFLOW`` and ``STATUS.OVERRUN``
+   * - late read reported with no drop seen
+     - ERROR record 2 and ``STATUS.OVERRUN`` alone. The report also ends the read in its own cycle, so no further read is found late
+   * - reset of the core domain alone, while a late read waits for its report or the abort for its record
+     - no ERROR record, and no error bit in STATUS after the reset. Every unit of the core domain takes the reset on the same edge, so ``run``, a waiting report and the STATUS bits are cleared together
+   * - reset of the APB domain alone
+     - ``run`` does not fall. The APB reset reaches neither the sequencer nor STATUS, and a CTRL write that it cuts short is either performed by the core, as a software abort, or not at all
+
+The outcomes at the normal end and at an APB reset are read from the RTL and not proved. No read can be found late at the normal end, and an APB reset does not stop the engine, so the testbench has nothing to place against either. The other cases are tested in run ``overrun``.
+
 Release 1.1 sent no record for any software abort, so an acquisition aborted after its TIMING record left its packet open, and the next acquisition's records joined it. A software abort while a drop waited for its report also discarded the drop, without ``STATUS.OVERFLOW``, and one in the cycle of the drop could give ``STATUS.OVERFLOW`` with no ERROR record. Release 1.2 changes only these, as an ECO on 1.1's layout.
+
+Release 1.2 still reports a read that the history finds late in the cycle after the abort. An abort taken one cycle ahead of the late read, by software or by a drop, therefore leaves ``STATUS.OVERRUN`` set beside ERROR record 3 or 1. Release 1.3 changes only this. The history sets ``u_front.u_hist.overrun_pending`` on a late read only while ``run`` is high, and a report already waiting is kept. This changes one register's next state and nothing at the history's outputs. Gating the report itself with ``run`` would be no smaller, and would lose a report that was already waiting when the abort came, which the abort has taken as its cause (ERROR record 2 without ``STATUS.OVERRUN``). Release 1.2 places no spare cells, so the change cannot be made in metal alone (see Functional ECO of release 1.3).
+
+A sample dropped in the cycle in which an acquisition without ``CTRL.CONT`` ends (sequencer state DONE) sets ``STATUS.OVERFLOW`` with no ERROR record, after a complete packet, in releases 1.1 to 1.3. This was read from the RTL and shown only by forcing a drop in that cycle in a copy of the testbench. Bursts at the sample port never landed a drop there, because the history takes a pair in the cycle before, so the FIFO cannot be full in that cycle. Whether a stall can make the case reachable is not established.
 
 After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
 
