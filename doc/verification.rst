@@ -137,6 +137,76 @@ The sequencer takes the abort, and in the next cycle the transmitter, which stop
 
 Sign-off's ``gatesim`` on the patched synthesis netlist and on the ECO's final netlist, rebuilt byte-equal to R12e's, fails run ``overrun`` at the same trial with the same line from all four starts, and passes the other eleven runs (R13).
 
+Release 1.3
+===========
+
+The testbench of 1.3 is that of 1.2 with ``eco/eco2_tb.patch`` applied after ``eco/tb.patch``, and its RTL is that of 1.2 with ``eco/eco2_rtl.patch`` applied after ``eco/rtl.patch``. ``make eco2-source`` writes them to ``build/eco2/src``. During R14 the same sources were made with ``make eco-source ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/eco2_rtl.patch eco/eco2_tb.patch"``, before that target existed. R13's walk of the software abort is not changed and is the acceptance test of the repair. The patch adds two trials to run ``overrun``, after that walk, both on ``noise_zero`` with the samples every 4 cycles and the FFT answers after 64 cycles. The bench also notes the core cycle of the first FFT output beat of each case.
+
+Drop walk
+---------
+
+A trial is set up as the history trial, with ``fft_out_tready`` held low from the first beat of the inverse frame of symbol 0 and raised at an offset from a reference edge, but with no CTRL write. A burst of 16 samples in consecutive cycles overflows the FIFO at a fixed cycle after the reference edge instead. The history takes its pairs in slot 0 of its 8-cycle frames, and no stall occurs in these trials, so the frame phase is fixed from the first beat of the forward frame of symbol 0 on. The reference edge is therefore placed a whole number of frames after that beat, at least 4,400 cycles after the OFFSET record. The samples pause 32 cycles before the reference edge, so the FIFO drains to the parity of the samples taken, and an odd count starts the burst one cycle later.
+
+Each trial must close the packet after TIMING, OFFSET and BSYM 0 with one ERROR record and leave the engine idle with the ACQ_COUNT of its start and CTRL as written without ENABLE. Its outcome must be one of these, and anything else fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Record and STATUS
+   * - drop first
+     - ERROR record 1, OVERFLOW alone
+   * - both seen
+     - ERROR record 1, OVERFLOW and OVERRUN
+   * - late read first
+     - ERROR record 2, OVERRUN alone
+
+The walk starts with ``fft_out_tready`` 4,166 cycles before the reference edge and moves it one cycle earlier per trial. Its first trial must give drop first, the outcomes must follow the order of the table, and it stops at the first late read first, after at most 40 trials. Exactly three trials must give both seen: the drop reported in the late read's cycle, the drop in that cycle, and the drop in the cycle in which the late read is reported.
+
+That each step moves the late read by one cycle against a drop that stays in place was read from a copy of the bench with a monitor of internal signals (R14), in a walk of ten trials from 4,162 cycles. In each of the nine trials in which a sample was dropped, the drop fell at the same cycle after the reference edge and in the same slot of the history frame. In each trial in which the history found a read late, it did so 4,180 cycles after ``fft_out_tready`` rose, as in R13.
+
+Core reset
+----------
+
+A trial set up in the same way raises ``fft_out_tready`` 4,177 cycles before a reference edge about 4,400 cycles after the OFFSET record, and drives ``core_rst_n`` low for one ``core_clk`` edge at the reference edge. In the monitored copy the core domain entered reset in the cycle in which the history reported the late read. No ERROR record may leave, and once the core-side registers answer and the flush has been answered, STATUS must show no error bit and ACQ_COUNT 0, and CTRL must read 0. The trial does not depend on the repair, because 1.2's RTL also clears a waiting report at a core reset (read from the RTL, since 1.2's bench stops at R13's walk first).
+
+Results
+-------
+
+``signoff run signoff/prd_eco1.toml --only design,bench -j 4`` on the sources of 1.3 (R14) passed all twelve runs. Its only failing item was the pending row ``prd_eco1:bench:run/test=overrun`` of release 1.2, under which nothing fails any more. Run ``overrun`` printed::
+
+    sample drop against a late history read: fft_out_tready -4166 cycles from the reference edge, ERROR record 1 with OVERFLOW, drop first
+    sample drop against a late history read: fft_out_tready -4167 cycles from the reference edge, ERROR record 1 with OVERFLOW, drop first
+    sample drop against a late history read: fft_out_tready -4168 cycles from the reference edge, ERROR record 1 with OVERFLOW and OVERRUN, both seen
+    sample drop against a late history read: fft_out_tready -4169 cycles from the reference edge, ERROR record 1 with OVERFLOW and OVERRUN, both seen
+    sample drop against a late history read: fft_out_tready -4170 cycles from the reference edge, ERROR record 1 with OVERFLOW and OVERRUN, both seen
+    sample drop against a late history read: fft_out_tready -4171 cycles from the reference edge, ERROR record 2 with OVERRUN, late read first
+    core reset against a late history read: no ERROR record, STATUS 00000000 after the flush
+    framing: 14 result packets closed
+    BENCH PASS
+
+R13's walk gave the lines of its repaired copy: abort first at -4175 and -4174, late read first at -4176 and -4177.
+
+The trials were also run on copies of the sources outside the repository. The drop walk follows R13's walk, which stops the run at its first failure, so each copy was run once as it is and once with R13's walk taken out of its bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run ``overrun``
+   * - release 1.2 (without ``eco/eco2_rtl.patch``)
+     - R13's walk fails as in R13: ``BENCH FAIL abort against a late history read (fft_out_tready -4175 cycles from the reference edge): ERROR record 3 with STATUS 00000020``. Without it the drop walk fails, since the drop reported one cycle ahead of the late read (-4167) also gives OVERRUN: ``BENCH FAIL sample drop against a late history read: both seen in 4 trials, expected 3``
+   * - release 1.3 with the report also gated by ``run`` (``assign overrun = overrun_pending && !stall && run;``), which drops a report that waits through the abort
+     - R13's walk fails with the abort in the late read's cycle: ``BENCH FAIL abort against a late history read (fft_out_tready -4176 cycles from the reference edge): ERROR record 2 with STATUS 00000000``. Without it the drop walk fails, since the drop reported in the late read's cycle (-4168) gives OVERFLOW alone: ``BENCH FAIL sample drop against a late history read: both seen in 2 trials, expected 3``
+
+Run ``overrun`` took 2.6 s without the two trials and 5.3 s with them, each run alone on the machine. Sign-off's ``rtl_simulation_s`` for the twelve runs read 24.3 s and 28.8 s in two runs of the check with them, and 17.5 s without them earlier in the same session, while the machine also ran other jobs. The limit is 40 s.
+
+Not run or not checked:
+
+* Coverage, mutants and the gate-level runs were not run on 1.3, and no netlist or layout of 1.3 exists yet.
+* The outcomes at the normal end of an acquisition and at an APB reset (see Errors and aborts in the specification) are read from the RTL and not tested.
+* The phase of the history frames, and the cycle in which the core reset lands, were read from the monitored copy, not from the ports.
+
 Timing reports
 ==============
 
