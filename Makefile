@@ -140,25 +140,31 @@ early: $(FLOW)/place.odb
 # full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
 # targets on the placed database, scan shift through every chain of the newest database, the
 # four-state check, the stall and clock reports), the hand-off views, then every check of
-# signoff in both modes, recorded in runs/signoff.csv. The ECO of release 1.2 (flow/eco1.mk) runs
-# from 1.1's final database beside 1.1's checks and sign-off, its log in build/eco/eco1_make.log;
-# its own checks and sign-off follow 1.1's, so that the two --record runs never overlap.
+# signoff in both modes, recorded in runs/signoff.csv. ECO 1 (release 1.2, flow/eco1.mk) and ECO 2
+# (release 1.3, flow/eco2.mk) run in turn from 1.1's final database beside 1.1's checks and
+# sign-off, their log in build/eco2/eco_make.log. Their own checks and sign-offs follow 1.1's, side
+# by side. Only prd_eco2's run is recorded, so that no two --record runs overlap; prd_eco1's row
+# stays the one of release 1.2, whose databases this build gives again byte for byte.
 # Every part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff
 signoff: finish
-	status=0; mkdir -p $(ECO); \
-	$(MAKE) eco1 > $(ECO)/eco1_make.log 2>&1 & eco=$$!; \
+	status=0; mkdir -p $(ECO2); \
+	$(MAKE) eco2 > $(ECO2)/eco_make.log 2>&1 & eco=$$!; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$eco || { echo "ECO 1 failed, see $(ECO)/eco1_make.log"; status=1; }; \
-	tail -40 $(ECO)/eco1_make.log; \
-	$(MAKE) eco1-signoff || status=1; \
+	wait $$eco || { echo "ECO 1 or ECO 2 failed, see $(ECO2)/eco_make.log"; status=1; }; \
+	tail -60 $(ECO2)/eco_make.log; \
+	$(MAKE) eco1-signoff-run ECO1_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO)/eco1_signoff.log 2>&1 & eco1=$$!; \
+	$(MAKE) eco2-signoff-run SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) || status=1; \
+	wait $$eco1 || status=1; \
+	cat $(ECO)/eco1_signoff.log; \
 	exit $$status
 
 # continuous integration, through global placement
@@ -177,7 +183,7 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
 
 # the check of the environment, seen to stop make with each variable unset or wrong
 .PHONY: env-check-test
@@ -196,6 +202,7 @@ env-check-test:
 include scripts/reports.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 # layout picture for the README, from the newest routed or placed database
 .PHONY: picture

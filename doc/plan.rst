@@ -586,15 +586,24 @@ The slow corner is 1.08 V and 125 C with 5% OCV, setup uncertainty 255 ps and ho
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 changes the software abort (see Errors and aborts) as an ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds 1.1 first. The RTL change and the testbench change are patches in ``eco/``, which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The RTL patch changes the next state of five registers. ``u_seq.failed`` also becomes 1 when a software abort finds the packet open (sequencer states FORWARD to SIGNALING), and ``record_data[0]``, the low bit of the ERROR code, is 1 for a software abort. The peak unit reads the abort from the sequencer's ``cancelled`` register gated by the ABORT_RECORD state, so that synthesis keeps the register's name. ``u_seq.cancelled`` and ``u_seq.record_kind[1]`` take a drop or a late read that waits for its report (``overflow_seen`` and ``overrun_seen`` from the sample FIFO and the history) as the cause of an abort, and ``u_front.u_smp_in.overflow_pending`` is no longer cleared when the engine stops, so that the drop is still reported. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.1.
+Release 1.2 changes the software abort (see Errors and aborts) as an ECO on the routed database of release 1.1, whose RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds 1.1 first. The RTL change and the testbench change are patches in ``eco/`` (``rtl.patch``, ``tb.patch``), which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The RTL patch changes the next state of five registers. ``u_seq.failed`` also becomes 1 when a software abort finds the packet open (sequencer states FORWARD to SIGNALING), and ``record_data[0]``, the low bit of the ERROR code, is 1 for a software abort. The peak unit reads the abort from the sequencer's ``cancelled`` register gated by the ABORT_RECORD state, so that synthesis keeps the register's name. ``u_seq.cancelled`` and ``u_seq.record_kind[1]`` take a drop or a late read that waits for its report (``overflow_seen`` and ``overrun_seen`` from the sample FIFO and the history) as the cause of an abort, and ``u_front.u_smp_in.overflow_pending`` is no longer cleared when the engine stops, so that the drop is still reported. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.1.
 
 Release 1.1 has no spare cells. The new cells therefore take free sites between the placed cells and are routed on Metal1 to Metal5, so this is an all-layer ECO, and the base layers change where the new cells are placed as well as the metal layers along their nets.
 
-The ECO runs in four steps, each with a checkpoint under ``build/eco/flow``:
+The ECO runs in four steps, each with a checkpoint under ``build/eco/flow``. The scripts are shared with later ECOs and take the ECO's name from ``PRD_ECO`` (here ``eco1``), which prefixes every new cell and net:
 
-1. Plan (``flow/eco1_plan.py``). The patched RTL is synthesized with the flow's own script. The routed netlist of 1.1 and the new netlist are simulated on the same 4,096 random values of every register output, input port and macro output, with ``scan_en`` and ``test_mode`` low, and every register, clock gate and macro input and every output port is compared. An input whose values differ has changed. Its fan-in cone is copied from the new netlist back to the first nets whose values a net of the routed netlist already carries, and those nets are reused. Buffers of synthesis are left out, because the repairs size the new nets. Equal values over random words are not a proof, so sign-off's ``equiv`` check compares the finished netlist with the new one.
-2. Splice (``flow/eco1.tcl``) on 1.1's final database. The new cells and nets are created, the changed registers are moved onto them, and every cell left without a load is removed. Each new cell is placed at the mean of the pins that it shares with placed cells, the fill cells within 8 um of it are removed, and the new cells are legalized with every other cell locked. Only nets whose pins changed are routed again, globally and in detail, with antenna repair.
-3. Repair (``flow/eco1_repair.tcl``) on an extraction made as sign-off makes it (the flow's ``eco_extract.tcl``). Limits, setup (by sizing) and hold are repaired only where the patched database misses them, with a margin of zero, so that 1.1's own paths are left alone. Fill is placed once, at the end, in the sites that the new cells left free.
+1. Plan (``flow/eco_plan.py``). The patched RTL is synthesized with the flow's own script. The routed netlist of the start and the new netlist are simulated on the same 16,384 random values (256 words of 64 bits) of every register output, input port and macro output, with ``scan_en`` and ``test_mode`` low, and every register, clock gate and macro input and every output port is compared. An input whose values differ has changed. Its fan-in cone is copied from the new netlist back to the first nets whose values a net of the routed netlist already carries, and those nets are reused once a SAT proof shows each equal to the net it replaces. Buffers of synthesis are left out, because the repairs size the new nets. Sign-off's ``equiv`` check compares the finished netlist with the new one.
+2. Splice (``flow/eco_splice.tcl``) on the start's final database. The new cells and nets are created, the changed registers are moved onto them, and every cell left without a load is removed. Each new cell is placed at the mean of the pins that it shares with placed cells, and the new cells are legalized with every other cell locked. All fill is taken out first, because antenna diodes and repairs need free sites beside the pins that they serve. Only nets whose pins changed are routed again, globally and in detail, with antenna repair.
+3. Repair (``flow/eco_repair.tcl``) on an extraction made as sign-off makes it (the flow's ``eco_extract.tcl``). Limits, setup (by sizing) and hold are repaired only where the patched database misses them, with a margin of zero, so that the start's own paths are left alone. Fill is placed once, at the end, with the flow's filler placement, which gives the start's fill wherever nothing changed.
 4. Finish. The flow's ``finish.tcl`` writes the final database, netlist, DEF and GDS and the timing on extracted wires.
 
 The shared stages run with ``PRD_BUILD=build/eco/flow``, which the flow's settings already read, so no script of 1.1 is edited. Sign-off's configuration ``signoff/prd_eco1.toml`` has the limits of ``prd``, the patched design, the netlist of the patched synthesis as ``files.synth``, and a ``[frozen]`` table whose start is 1.1's final database.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 repairs the late history read after an abort (see Errors and aborts) as a second ECO, on the routed database of release 1.2 (``build/eco/flow/final.odb``), so that ``make`` rebuilds 1.1 and then 1.2 first and both stay as released. Its patches ``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch`` apply after 1.2's two, to a copy under ``build/eco2/src`` (``make eco2-source``). The RTL patch changes the next state of one register, ``u_front.u_hist.overrun_pending``, which now also reads ``u_seq.run``. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.2.
+
+The change cannot be made in metal only. Release 1.2 places no spare cell, and no placed cell computes the new next state or has a free input that could take ``run``. The new cone (an a21oi_1 and a nor3_1) therefore takes free sites beside the register, the old cone's nor3_1 is removed, and the routes of ``run`` and the other changed nets may need antenna diodes. ECO 2 is again an all-layer ECO. Activ, GatPoly and Cont change where cells are added or removed and where fill moves round them, Metal1 to Metal5 and Via1 to Via4 along the nets routed again. TopVia1 and TopMetal1, which carry only the power grid, do not change, nor do NWell and pSD, whose rows of fill and logic cells merge to the same shapes. ``flow/eco_layers.py`` lists the layers whose shapes differ between two GDS files.
+
+ECO 2 runs ECO 1's four steps with ECO 1's scripts and ``PRD_ECO=eco2``, from ``flow/eco2.mk``, with its checkpoints under ``build/eco2/flow``. Sign-off's configuration ``signoff/prd_eco2.toml`` has the same limits, the design patched four times, and a ``[frozen]`` table whose start is 1.2's final database.

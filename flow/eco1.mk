@@ -13,14 +13,13 @@ $(ECO_STAMPS)/%.sha: %
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the copy is made afresh each time, in a folder of its own, and a file is rewritten only when its
-# content changes
-.PHONY: eco-source
-eco-source:
-	@mkdir -p $(ECO_SRC)
-	@copy=$$(mktemp -d $(ECO)/src.XXXXXX); \
+# Sources of an ECO (folder, patches). The copy is made afresh each time, in a folder of its own,
+# and a file is rewritten only when its content changes.
+define eco_sources
+	@mkdir -p $(1)/src
+	@copy=$$(mktemp -d $(1)/src.XXXXXX); \
 	cp -r rtl tb model design.json $$copy/; \
-	for file in $(ECO_PATCHES); do \
+	for file in $(2); do \
 	    patch -s -p1 -d $$copy --no-backup-if-mismatch < $$file || { echo "$$file does not apply"; exit 1; }; \
 	done; \
 	$(PYTHON) -c 'import json, sys; \
@@ -28,10 +27,15 @@ eco-source:
 	    design["files"] = [prefix + name for name in design["files"]]; \
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["model"] = prefix + design["model"]; \
-	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $$copy/design.json $(ECO_SRC)/; \
-	rsync -rc --delete $$copy/ $(ECO_SRC)/; \
+	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $$copy/design.json $(1)/src/; \
+	rsync -rc --delete $$copy/ $(1)/src/; \
 	rm -rf $$copy
-	@echo "$(ECO_SRC): sources with $(ECO_PATCHES)"
+	@echo "$(1)/src: sources with $(2)"
+endef
+
+.PHONY: eco-source
+eco-source:
+	$(call eco_sources,$(ECO),$(ECO_PATCHES))
 
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
 
