@@ -176,3 +176,14 @@ Known defect of 1.2, found after the release (run R13): when the sequencer takes
 R12e measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share rests on the kit's Liberty models and is an estimate), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0495 ns at the fast corner. The clock table of 1.2's views follows; the top balances to these arrivals, as for 1.1.
 
 .. include:: integration_clocks_eco1.inc
+
+Release 1.3
+===========
+
+Release 1.3 (commit 90edb46, run R14) is ECO 2 on the layout of release 1.2 and replaces 1.2. Pins, pin order, outline, supply straps, clock tree, scan chains and port budgets are 1.2's, and the LEF abstract is byte-equal to 1.2's. At the ports one case changes: a software abort that the sequencer takes in the cycle before a history read is found late now gives ERROR record 3 with no STATUS bit, as the interface asks, where 1.2 also set STATUS.OVERRUN. The same holds for an abort by a sample drop one cycle ahead of the late read, which now gives ERROR record 1 with OVERFLOW alone. Software written for 1.2's defect (clearing OVERRUN after ERROR record 3) still works, since the bit is no longer set in that case.
+
+The timing models change only by the few picoseconds that the new wires add to the clock tree's arrivals. Take the LEF and Liberty files from ``views/eco2`` (written by ``make eco2-views`` under ``build/eco2/views``, with the GDS, netlists, SPEF and SDC), and rebalance the top to the clock table below. ``views/eco1`` stays as 1.2's and ``views/`` as 1.1's.
+
+R14's release run measured 25.97 mW at the typical corner on the workload run (7.93 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0498 ns at the fast corner.
+
+.. include:: integration_clocks_eco2.inc

@@ -31,6 +31,12 @@ Each release of ``prd`` is one commit, built by one run whose record is in ``run
      - OPEN on the mutants, ``prd`` and ``prd_eco1``
      - FAIL on the mutants (``prd_eco1``)
      - 2 hours 15 minutes, then 10 minutes
+   * - 1.3
+     - 90edb46
+     - R14 (:doc:`../runs/r14_eco2`)
+     - OPEN on the mutants, ``prd`` and ``prd_eco2``; ``prd_eco1`` OPEN on 1.2's defect
+     - FAIL on the mutants (``prd_eco2``)
+     - 2 hours 34 minutes, then 16.5 minutes
 
 Release 1.0
 ===========
@@ -102,6 +108,29 @@ Both ``rebuilt`` checks passed, so ``views/`` (1.1) and ``views/eco1`` (1.2) are
 After the release, run R13 (:doc:`../runs/r13_history_abort`) added to the testbench patch a walk of the abort across a late history read, and found that an abort taken in the cycle before the late read ends with ERROR record 3 and STATUS.OVERRUN set, a defect of release 1.2 that is listed in ``signoff/pending`` and in the interface document and is not repaired in 1.2.
 
 Rebuild: ``git checkout 9a6053e`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies the ECO, and runs both configurations.
+
+Release 1.3
+===========
+
+Commit 90edb46, built as run R14 (:doc:`../runs/r14_eco2`).
+
+What changed and why: ECO 2 on release 1.2's routed database repairs the defect that R13 found. A read that the history finds late in the cycle after the sequencer has taken an abort is no longer reported, so a software abort one cycle ahead of a late read gives ERROR record 3 with no STATUS bit, and a drop one cycle ahead gives ERROR record 1 with OVERFLOW alone (the specification, Errors and aborts, and Functional ECO of release 1.3). One register's next state changes, ``u_front.u_hist.overrun_pending``, with two new cells, one removed and four antenna diodes. The patches ``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch`` apply after 1.2's, and the testbench gains a drop walk and a core reset against the late read. ECO 1's scripts were made shared (``flow/eco_plan.py``, ``flow/eco_splice.tcl``, ``flow/eco_repair.tcl``) and rebuild 1.2's databases byte for byte. ``make signoff`` rebuilds 1.1, ECO 1 and ECO 2 (``flow/eco2.mk``) and signs off ``prd``, ``prd_eco1`` and ``prd_eco2``, the last two side by side. Only ``prd`` and ``prd_eco2`` record their figures, so that no two ``--record`` runs overlap; ``prd_eco1``'s row stays R12e's, which this build gives again byte for byte.
+
+``make signoff`` as one command in a clean clone on an empty build folder took 2 hours 34 minutes (1.1's flow 54 minutes, ECO 1 19 minutes and ECO 2 15 minutes beside 1.1's checks and sign-off, then the ECOs' sign-offs side by side, whose DRC took about 41 minutes each) and printed::
+
+    SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN prd_eco2 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+    SIGNOFF OPEN prd_eco1 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults
+
+``signoff run signoff/prd_eco2.toml --release`` on the same build (16.5 minutes) printed::
+
+    SIGNOFF FAIL prd_eco2 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+Every database of 1.1 and 1.2 came out byte-equal to R12e's, and the three ``rebuilt`` checks passed, so ``views/``, ``views/eco1`` and ``views/eco2`` are the builds'. The figures of R14, 1.3 against 1.2 (R12e): setup +0.0510 / +0.0510 ns; hold at fast and slow +0.0498 and +0.165 / +0.0495 and +0.160 ns; power 25.97 / 25.97 mW and clock network power 7.934 / 7.935 mW (estimates, as above); cell area 1,101,941 / 1,101,911 um2; static IR drop 0.0965% for both; stall group +0.465 / +0.464 ns; DRC, LVS, equiv, rtl, gatesim (24 of 24, R13's walk included), coverage (99.06% / 97.37%) and frozen (7 of 7) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.2's final database: 2 cells added (goal at most 9), 1 removed (2), 0 resized (2), 0 moved (0), 18 nets rerouted (50), of which the ECO routed 9; the router also placed four antenna diodes, which ``cells_added`` does not count. R14 gives the SHA-256 sums of ECO 2's databases.
+
+Release 1.2 keeps its defect and its rows in ``signoff/pending``, and stays buildable from 9a6053e. 1.3 replaces it at the chip (:doc:`integration`, Release 1.3).
+
+Rebuild: ``git checkout 90edb46`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies ECO 1 and then ECO 2, and runs the three configurations.
 
 Continuous integration
 ======================

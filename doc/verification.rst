@@ -201,9 +201,10 @@ The trials were also run on copies of the sources outside the repository. The dr
 
 Run ``overrun`` took 2.6 s without the two trials and 5.3 s with them, each run alone on the machine. Sign-off's ``rtl_simulation_s`` for the twelve runs read 24.3 s and 28.8 s in two runs of the check with them, and 17.5 s without them earlier in the same session, while the machine also ran other jobs. The limit is 40 s.
 
+On the sources of 1.3, ``signoff run signoff/prd_eco2.toml --only lock,design,bench,coverage,mutants,gatesim -j 6`` (R14, on the ECO's first build) passed the bench (16 of 16 items, ``rtl_simulation_s`` 26.3 s), coverage (99.064% of lines, 97.371% of branches) and gatesim (24 of 24: all twelve runs, R13's walk and the drop walk included, from all four starts on the patched synthesis netlist and on the ECO's final netlist). The mutants caught 25 of 30 (control 19 of 20), the five survivors of ``prd`` (``signoff/pending``, ``prd_eco2:mutants:all``). The release run repeated these checks (:doc:`../runs/r14_eco2`).
+
 Not run or not checked:
 
-* Coverage, mutants and the gate-level runs were not run on 1.3, and no netlist or layout of 1.3 exists yet.
 * The outcomes at the normal end of an acquisition and at an APB reset (see Errors and aborts in the specification) are read from the RTL and not tested.
 * The phase of the history frames, and the cycle in which the core reset lands, were read from the monitored copy, not from the ports.
 

@@ -29,3 +29,18 @@ prd_eco1,setup_slack_ns,0.051044
 prd_eco1,synth_cells,121407
 prd_eco1,timed_endpoints,28853
 prd_eco1,wire_length_um,3.78389e+06
+prd_eco2,bench_pass_cycles,1515
+prd_eco2,bench_search_cycles,33173
+prd_eco2,cell_area_um2,1.10194e+06
+prd_eco2,core_area_um2,3.85909e+06
+prd_eco2,die_area_um2,3.92112e+06
+prd_eco2,excepted_endpoints,328
+prd_eco2,exceptions,8
+prd_eco2,hold_slack_ns,0.049775
+prd_eco2,max_delays_ns,10.51
+prd_eco2,period_ns,8.51
+prd_eco2,power_mw,25.9687
+prd_eco2,setup_slack_ns,0.051044
+prd_eco2,synth_cells,121219
+prd_eco2,timed_endpoints,28853
+prd_eco2,wire_length_um,3.78421e+06
