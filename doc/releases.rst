@@ -135,4 +135,4 @@ Rebuild: ``git checkout 90edb46`` beside the locked copy, an empty ``build/``, `
 Continuous integration
 ======================
 
-CI runs ``.ci/run``, which installs what it needs and runs ``make -j 4 ci``. Times of that command measured from clean clones with an empty HOME: 752a33f 16.5 minutes, e49fb1f 18 minutes, 2f7a9cc 15.5 minutes, c897cdc 15 minutes, d36b738 (release 1.1) 15 minutes, 34adde9 13.5 minutes, and fc520b6, with ``prd_eco1``'s checks and the environment check in CI, 7 minutes 24 seconds (``.ci/run``, real 7m23.7s, on a machine with nothing else running). The current figure is in the README.
+CI runs ``.ci/run``, which installs what it needs and runs ``make -j 4 ci``. Times of that command measured from clean clones with an empty HOME: 752a33f 16.5 minutes, e49fb1f 18 minutes, 2f7a9cc 15.5 minutes, c897cdc 15 minutes, d36b738 (release 1.1) 15 minutes, 34adde9 13.5 minutes, and fc520b6, with ``prd_eco1``'s checks and the environment check in CI, 7 minutes 24 seconds (``.ci/run``, real 7m23.7s, on a machine with nothing else running), and 0a8c946 (release 1.3's documents), with ``prd_eco2``'s checks in CI, 9 minutes 36 seconds (real 9m36.2s, nothing else running). The current figure is in the README.
