@@ -182,7 +182,7 @@ Release 1.3
 
 Release 1.3 (commit 90edb46, run R14) is ECO 2 on the layout of release 1.2 and replaces 1.2. Pins, pin order, outline, supply straps, clock tree, scan chains and port budgets are 1.2's, and the LEF abstract is byte-equal to 1.2's. At the ports one case changes: a software abort that the sequencer takes in the cycle before a history read is found late now gives ERROR record 3 with no STATUS bit, as the interface asks, where 1.2 also set STATUS.OVERRUN. The same holds for an abort by a sample drop one cycle ahead of the late read, which now gives ERROR record 1 with OVERFLOW alone. Software written for 1.2's defect (clearing OVERRUN after ERROR record 3) still works, since the bit is no longer set in that case.
 
-The change could not be made in metal only, because 1.2 places no spare cell. ECO 2 adds two logic cells and four antenna diodes and removes one cell, so besides Metal1 to Metal5 and Via1 to Via4 along nine rerouted nets, the front-end layers Activ, GatPoly and Cont change at those cells (x 1,083 to 1,957 um, y 386 to 797 um, ``make eco2-layers``). NWell, pSD, TopVia1 and TopMetal1 are unchanged, so a mask set of 1.2 needs new front-end and Metal1 to Metal5 masks. The timing models change only by the few picoseconds that the new wires add to the clock tree's arrivals. Take the LEF and Liberty files from ``views/eco2`` (written by ``make eco2-views`` under ``build/eco2/views``, with the GDS, netlists, SPEF and SDC), and rebalance the top to the clock table below. ``views/eco1`` stays as 1.2's and ``views/`` as 1.1's.
+The change could not be made in metal only, because 1.2 places no spare cell. ECO 2 adds two logic cells and four antenna diodes and removes one cell, so besides Metal1 to Metal5 and Via1 to Via4 along nine rerouted nets, the front-end layers Activ, GatPoly and Cont change at those cells (x 1,083 to 1,957 um, y 386 to 797 um, ``make eco2-layers``). NWell, pSD, TopVia1 and TopMetal1 are unchanged, so a mask set of 1.2 needs new front-end masks and new masks for Metal1 to Metal5 and Via1 to Via4. The timing models change only by the few picoseconds that the new wires add to the clock tree's arrivals. Take the LEF and Liberty files from ``views/eco2`` (written by ``make eco2-views`` under ``build/eco2/views``, with the GDS, netlists, SPEF and SDC), and rebalance the top to the clock table below. ``views/eco1`` stays as 1.2's and ``views/`` as 1.1's.
 
 R14's release run measured 25.97 mW at the typical corner on the workload run (7.93 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0498 ns at the fast corner.
 
