@@ -252,6 +252,8 @@ Where requests meet
      - the macro output and every register behind it hold; the pass continues bit-exact when the stall ends
    * - Sample arrives with the FIFO full
      - sample dropped, OVERFLOW set, ERROR record 1, acquisition aborted
+   * - Sample dropped in the cycle in which the last record is produced or in the next one (sequencer state DONE), without CTRL.CONT
+     - every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``. OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared (run ``overflow``). **Known defect of releases 1.1 to 1.3, repaired in release 1.4**: a drop in DONE, or one in the last record's cycle while the result term of the stall holds DONE, gives every record and no ERROR record, sets OVERFLOW and counts the acquisition
    * - fft_out_tready held low past the history deadline
      - ERROR record 2, OVERRUN set, the frame is finished with zero beats, acquisition aborted
    * - Core reset during a bridge transfer

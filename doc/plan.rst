@@ -333,7 +333,38 @@ Release 1.1 sent no record for any software abort, so an acquisition aborted aft
 
 Release 1.2 still reports a read that the history finds late in the cycle after the abort. An abort taken one cycle ahead of the late read, by software or by a drop, therefore leaves ``STATUS.OVERRUN`` set beside ERROR record 3 or 1. Release 1.3 changes only this. The history sets ``u_front.u_hist.overrun_pending`` on a late read only while ``run`` is high, and a report already waiting is kept. This changes one register's next state and nothing at the history's outputs. Gating the report itself with ``run`` would be no smaller, and would lose a report that was already waiting when the abort came, which the abort has taken as its cause (ERROR record 2 without ``STATUS.OVERRUN``). Release 1.2 places no spare cells, so the change cannot be made in metal alone (see Functional ECO of release 1.3).
 
-A sample dropped in the cycle in which an acquisition without ``CTRL.CONT`` ends (sequencer state DONE) sets ``STATUS.OVERFLOW`` with no ERROR record, after a complete packet, in releases 1.1 to 1.3. This was read from the RTL and shown only by forcing a drop in that cycle in a copy of the testbench. Bursts at the sample port never landed a drop there, because the history takes a pair in the cycle before, so the FIFO cannot be full in that cycle. Whether a stall can make the case reachable is not established.
+The sequencer produces an acquisition's last record (BSYM of symbol 3, or the P1 signaling record) in state SYMBOL or SIGNALING, spends the next cycle in state DONE and, without ``CTRL.CONT``, lowers ``run`` at the end of it. A drop reaches the sequencer one cycle after it at the earliest, so a drop in the last record's cycle or in DONE is reported after the last record. Release 1.4 takes a drop that the sequencer sees in DONE, in that cycle or waiting there for an unstalled cycle, as an overflow abort. Every sample dropped while ``run`` is high therefore ends the acquisition with ERROR record 1 and ``STATUS.OVERFLOW``. Without ``CTRL.CONT`` a drop has these outcomes, by its cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Release 1.4
+     - Releases 1.1 to 1.3
+   * - two or more cycles before the last record's cycle
+     - the abort comes first and the last record is not produced. ERROR record 1 closes the packet with ``res_tlast``, ``STATUS.OVERFLOW`` is set alone, ACQ_COUNT is unchanged and ``CTRL.ENABLE`` is cleared
+     - the same
+   * - in the cycle before the last record's cycle
+     - reported in the last record's cycle, where the abort takes precedence, so as above
+     - the same
+   * - in the last record's cycle
+     - every record, the last with ``res_tlast``, then ERROR record 1 in a packet of its own. ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
+     - the same, unless a stall holds DONE (last row)
+   * - in DONE
+     - as in the last record's cycle
+     - every record and no ERROR record. ``STATUS.OVERFLOW`` is set and ACQ_COUNT counts the acquisition
+   * - after ``run`` has fallen
+     - the FIFO takes no sample and nothing is dropped. Every record, no ERROR record, no error bit, and ACQ_COUNT counts the acquisition
+     - the same
+   * - in the last record's cycle, with the result term of the stall holding DONE
+     - as in the last record's cycle. The report is given once ``res_tready`` rises
+     - as a drop in DONE
+
+In every case the next acquisition starts clean, because the FIFO is emptied while ``run`` is low and the report clears in its first unstalled cycle. With ``CTRL.CONT`` set, ``run`` stays high through DONE, and a drop there is taken as an abort in the next cycle (DETECT) with ERROR record 1 and ``STATUS.OVERFLOW``, after ACQ_COUNT has counted the acquisition. Release 1.4 keeps this. It was read from the RTL and is not tested.
+
+Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall holds DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
+
+Releases 1.1 to 1.3 therefore set ``STATUS.OVERFLOW`` with no ERROR record for a drop in DONE. Release 1.4 changes only this, in the DONE branch of the sequencer. Without ``CTRL.CONT`` and with ``overflow_seen`` high, the sequencer goes to ABORT with ``u_seq.failed`` set and RECORD_OVERFLOW as the record kind, and ``acq_done`` is not pulsed. The drop then has the outcome that a drop one cycle earlier already had. Leaving ``STATUS.OVERFLOW`` clear for a sample that the acquisition no longer needed would take a new signal from the sequencer to the FIFO, would still have to cancel a report that waits through a stall, and would change the outcome in the last record's cycle as well, so it is the larger change. The branch reads ``overflow_seen`` in stalled cycles too, because DONE lasts one cycle either way. ``arm``, ``rx_mode`` and ``cancelled`` already hold their abort values in DONE, so the branch leaves them, and the sequence from ABORT on is that of every abort.
 
 After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
 
@@ -606,4 +637,13 @@ Release 1.3 repairs the late history read after an abort (see Errors and aborts)
 
 The change cannot be made in metal only. Release 1.2 places no spare cell, and no placed cell computes the new next state or has a free input that could take ``run``. The new cone (an a21oi_1 and a nor3_1) therefore takes free sites beside the register, the old cone's nor3_1 is removed, and the routes of ``run`` and the other changed nets may need antenna diodes. ECO 2 is again an all-layer ECO. Activ, GatPoly and Cont change where cells are added or removed and where fill moves round them, Metal1 to Metal5 and Via1 to Via4 along the nets routed again. TopVia1 and TopMetal1, which carry only the power grid, do not change, nor do NWell and pSD, whose rows of fill and logic cells merge to the same shapes. ``flow/eco_layers.py`` lists the layers whose shapes differ between two GDS files.
 
-ECO 2 runs ECO 1's four steps with ECO 1's scripts and ``PRD_ECO=eco2``, from ``flow/eco2.mk``, with its checkpoints under ``build/eco2/flow``. Sign-off's configuration ``signoff/prd_eco2.toml`` has the same limits, the design patched four times, and a ``[frozen]`` table whose start is 1.2's final database.
+ECO 2 runs ECO 1's four steps with ECO 1's scripts and ``PRD_ECO=eco2``, with its checkpoints under ``build/eco2/flow``. Sign-off's configuration ``signoff/prd_eco2.toml`` has the same limits, the design patched four times, and a ``[frozen]`` table whose start is 1.2's final database.
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 repairs the sample drop in DONE (see Errors and aborts) as a third ECO, on the routed database of release 1.3 (``build/eco2/flow/final.odb``), so that ``make`` rebuilds 1.1, 1.2 and 1.3 first and each stays as released. Its patches ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch`` apply after 1.3's four, to a copy under ``build/eco3/src`` (``make eco3-source``). The RTL patch changes only the DONE branch of ``u_seq``. In the netlist the next state of nine registers changes: ``acq_done``, ``u_seq.failed``, the state bits that synthesis names ``tx_abort`` (ABORT) and ``u_seq.state[4]`` (DRAIN), and five bits of the one-hot ``u_seq.record_kind``. No register is added or removed, so the scan chains, the clock tree and its sinks stay as in 1.3.
+
+The three ECOs share one make fragment, ``flow/eco.mk``, in which each ECO names its folder, its patches, its start and the ECO before it. The plan of ECO 3 also proves by SAT every register input of the sequencer that the random words find unchanged (``--prove``). Random words seldom meet one exact code of a one-hot state register, and the next state of ``u_seq.failed`` differs only in such a code (DONE with ``overflow_seen`` high and ``CTRL.CONT`` low), so the simulation alone found eight of the nine registers. ECO 1 and ECO 2 are planned as before, without the option.
+
+The change cannot be made in metal only, for the reasons of ECO 2: release 1.3 places no spare cell, and no placed cell computes the new next states. The new cones take free sites near the sequencer, the cells of the old cones that lose their last load are removed, and ECO 3 is again an all-layer ECO. ``make eco3-layers`` lists 15 of the GDS's 34 layers as changed against 1.3: Activ, GatPoly and Cont, Metal1 (shapes and pins) to Metal5, Via1 to Via4, and NWell and pSD. The well layers differ in four small shapes near (1,890, 750) um, where a new cell meets a row of fill and the merged outline changes. TopVia1 and TopMetal1 do not change. Sign-off's configuration ``signoff/prd_eco3.toml`` has the same limits, the design patched six times, and a ``[frozen]`` table whose start is 1.3's final database.

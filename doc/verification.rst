@@ -208,6 +208,75 @@ Not run or not checked:
 * The outcomes at the normal end of an acquisition and at an APB reset (see Errors and aborts in the specification) are read from the RTL and not tested.
 * The phase of the history frames, and the cycle in which the core reset lands, were read from the monitored copy, not from the ports.
 
+Release 1.4
+===========
+
+The testbench of 1.4 is that of 1.3 with ``eco/eco3_tb.patch`` applied after ``eco/eco2_tb.patch``, and its RTL is that of 1.3 with ``eco/eco3_rtl.patch`` applied after ``eco/eco2_rtl.patch``. ``make eco3-source`` writes them to ``build/eco3/src``. No trial of 1.3's bench is changed. The patch adds a walk of a sample drop across the last record to run ``overflow``, after its other trials, without ``CTRL.CONT``.
+
+Walk across the last record
+---------------------------
+
+Each FFT answer comes 64 cycles after its frame except the answer to the last frame, whose latency is the walk's variable, and each cycle of that latency moves the last record one cycle later. The samples stop after the last frame, and a burst of 11 samples in consecutive cycles starts at a reference edge a fixed time after that frame's last beat (2,112 cycles in ATSC, 21,936 in T2), rounded up to the history frames as in the drop walk of 1.3. The eleventh beat finds the FIFO full and is the only one dropped, and an odd sample already in the FIFO takes the place of the first beat. After the OFFSET record of an ATSC acquisition the samples come every 6 cycles (the engine takes about 5 cycles a sample with 64-cycle answers).
+
+Each trial checks STATUS before the start, the records and packets that leave, STATUS (BUSY, FLUSHING, OVERFLOW, OVERRUN and ACQ_COUNT) and CTRL once the engine is idle, that no FFT or result traffic follows, and that OVERFLOW clears. Its outcome must be one of these, and anything else fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Records, STATUS and CTRL
+   * - ERROR record in place of the last record
+     - every record but the last, then ERROR record 1 with ``res_tlast``, one packet. OVERFLOW alone, ACQ_COUNT unchanged, ENABLE cleared
+   * - ERROR record after every record
+     - every record in one packet, then ERROR record 1 in a second. OVERFLOW alone, ACQ_COUNT unchanged, ENABLE cleared
+   * - no ERROR record
+     - every record in one packet, no error bit, ACQ_COUNT counts the acquisition, ENABLE cleared
+
+The walk starts with the last answer after 72 cycles (ATSC) or 68 cycles (T2) and lowers it by one cycle per trial. Outcomes must follow the order of the table, and the walk stops at the first trial without an ERROR record, after at most 40 trials. At least two trials must give the ERROR record in place of the last record, and exactly two after every record: the drop in the last record's cycle and the drop in DONE. The ATSC walk runs on ``noise_zero`` and the T2 walk on ``p1_short``. Between them, two more ATSC trials repeat the latencies of the two middle trials with ``res_tready`` held low from the arrival of BSYM 0, so that BSYM 0 waits at the port and BSYM 1 and 2 fill the result skid buffer when BSYM 3 is produced. The result term of the stall then holds DONE. Each of them must give the ERROR record after every record, and the bench checks at the port that BSYM 0 is still waiting after the burst.
+
+That each step moves the drop one cycle against the last record was read from a copy of the bench with a monitor of internal signals, outside the repository. In every trial exactly one sample was dropped, in slot 3 of the history frame, and the last record came 2,052 (ATSC) or 21,884 (T2) cycles after the last frame's last beat plus the latency. In both standards the drops fell two cycles before the last record's cycle, one cycle before it, in it, and in DONE, and the last trial, one cycle later, dropped nothing because ``run`` had fallen. In the held trials the stall was high in DONE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last answer, ATSC / T2
+     - Drop
+     - Release 1.4
+     - Release 1.3
+   * - 72 / 68 cycles
+     - two cycles before the last record's cycle
+     - ERROR record in place of the last record
+     - the same
+   * - 71 / 67
+     - one cycle before
+     - ERROR record in place of the last record
+     - the same
+   * - 70 / 66
+     - the last record's cycle
+     - ERROR record after every record
+     - the same
+   * - 69 / 65
+     - DONE
+     - ERROR record after every record
+     - no ERROR record, but OVERFLOW set and the acquisition counted
+   * - 68 / 64
+     - none, ``run`` is low
+     - no ERROR record
+     - not reached
+   * - 70 and 69 in ATSC, results held
+     - the last record's cycle and DONE, stall high in DONE
+     - ERROR record after every record
+     - no ERROR record, but OVERFLOW set and the acquisition counted
+
+The walk fails on release 1.3's RTL: ``BENCH FAIL sample drop against the last record (ATSC, last FFT answer after 69 cycles): every record and no ERROR record, but STATUS 00000210``. It also fails on a repair that takes the DONE abort only in an unstalled cycle (``else if (overflow_seen & !stall)`` in the DONE branch), which passes both unstalled walks: ``BENCH FAIL sample drop against the last record (ATSC, last FFT answer after 70 cycles, results held from BSYM 0): every record and no ERROR record, but STATUS 00000210``. Both were run on copies of the sources outside the repository, and the row of 1.3 for the held trials and the T2 walk comes from a copy whose walk printed its failures and went on.
+
+Run ``overflow`` took 1.3 to 1.4 s without the walk and 6.8 to 8.7 s with it, on a machine that also ran other jobs.
+
+Not run or not checked:
+
+* With ``CTRL.CONT`` set, a drop in DONE is taken in the next cycle, in DETECT, as in release 1.3. That was read from the RTL and is not tested.
+* The cycle of each drop against the last record and the stall in DONE were read from the monitored copy, not from the ports.
+
 Timing reports
 ==============
 
