@@ -140,31 +140,33 @@ early: $(FLOW)/place.odb
 # full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
 # targets on the placed database, scan shift through every chain of the newest database, the
 # four-state check, the stall and clock reports), the hand-off views, then every check of
-# signoff in both modes, recorded in runs/signoff.csv. ECO 1 (release 1.2, flow/eco1.mk) and ECO 2
-# (release 1.3, flow/eco2.mk) run in turn from 1.1's final database beside 1.1's checks and
-# sign-off, their log in build/eco2/eco_make.log. Their own checks and sign-offs follow 1.1's, side
-# by side. Only prd_eco2's run is recorded, so that no two --record runs overlap; prd_eco1's row
-# stays the one of release 1.2, whose databases this build gives again byte for byte.
-# Every part runs even when an earlier one fails; the target fails if any did.
+# signoff in both modes, recorded in runs/signoff.csv. The three ECOs are built in turn beside
+# 1.1's checks, their log in build/eco3/eco_make.log, and their own checks and sign-offs then run
+# side by side.
+# Only prd_eco3 records its figures, so that no two --record runs overlap. The rows of prd_eco1
+# and prd_eco2 stay those of releases 1.2 and 1.3, whose databases this build gives again byte
+# for byte. Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 5
 
 .PHONY: signoff
 signoff: finish
-	status=0; mkdir -p $(ECO2); \
-	$(MAKE) eco2 > $(ECO2)/eco_make.log 2>&1 & eco=$$!; \
+	status=0; mkdir -p $(ECO3); \
+	$(MAKE) eco3 > $(ECO3)/eco_make.log 2>&1 & eco=$$!; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$eco || { echo "ECO 1 or ECO 2 failed, see $(ECO2)/eco_make.log"; status=1; }; \
-	tail -60 $(ECO2)/eco_make.log; \
+	wait $$eco || { echo "an ECO failed, see $(ECO3)/eco_make.log"; status=1; }; \
+	tail -60 $(ECO3)/eco_make.log; \
 	$(MAKE) eco1-signoff-run ECO1_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO)/eco1_signoff.log 2>&1 & eco1=$$!; \
-	$(MAKE) eco2-signoff-run SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco2-signoff-run ECO2_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO2)/eco2_signoff.log 2>&1 & eco2=$$!; \
+	$(MAKE) eco3-signoff-run SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) || status=1; \
 	wait $$eco1 || status=1; \
-	cat $(ECO)/eco1_signoff.log; \
+	wait $$eco2 || status=1; \
+	cat $(ECO)/eco1_signoff.log $(ECO2)/eco2_signoff.log; \
 	exit $$status
 
 # continuous integration, through global placement
@@ -183,7 +185,7 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
+ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff eco3-rtl-signoff xcheck ci-flow scan-shift scan-shift-test
 
 # the check of the environment, seen to stop make with each variable unset or wrong
 .PHONY: env-check-test
@@ -201,8 +203,7 @@ env-check-test:
 # hand-off views and the project's timing reports, each in a file of its own
 include scripts/reports.mk
 include flow/views.mk
-include flow/eco1.mk
-include flow/eco2.mk
+include flow/eco.mk
 
 # layout picture for the README, from the newest routed or placed database
 .PHONY: picture

@@ -6,7 +6,8 @@ macro output, with scan_en and test_mode held low. An endpoint (a register or cl
 a macro input, an output port) whose values differ has changed. Its cone is copied from the new
 netlist back to the first nets whose values some net of the routed netlist already has, and those
 nets are reused. Equal values over the random words are not a proof: sign-off's equiv check
-compares the finished netlist with the new one.
+compares the finished netlist with the new one. Endpoints named with --prove are also proved by
+SAT where the random words find them equal.
 """
 
 import argparse
@@ -386,6 +387,7 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8, help="the constraints' fanout limit")
     parser.add_argument("--words", type=int, default=WORDS, help="random words of 64 bits")
     parser.add_argument("--plain", action="store_true", help="ones at a rate of 1/2 only")
+    parser.add_argument("--prove", help="pattern of endpoints that are proved by sat where the random words find them equal")
     args = parser.parse_args()
     WORDS = args.words
     WIDTH = 64 * WORDS
@@ -422,6 +424,25 @@ def main():
             continue
         if routed_values[net] != new_values[new_endpoints[original]]:
             changed.append((key, original))
+    # A random word seldom meets one exact code of a one-hot state register, so a changed next state
+    # that only such a code reaches can look equal. The endpoints of the patched unit are proved.
+    proof_folder = Path(args.tcl).parent / f"{args.prefix}_proofs"
+    proof_folder.mkdir(parents=True, exist_ok=True)
+    endpoint_proofs = []
+    if args.prove:
+        pattern = re.compile(args.prove)
+        changed_keys = {key for key, _ in changed}
+        for key, net in sorted(routed_endpoints.items()):
+            original = re.sub(r"_leaf\d+(/\w+)$", r"\1", key)
+            if key in changed_keys or original not in new_endpoints or not pattern.search(key):
+                continue
+            equal = prove_equal(routed, net, new, new_endpoints[original], False, proof_folder,
+                                f"endpoint_{len(endpoint_proofs)}")
+            endpoint_proofs.append((key, equal))
+            if not equal:
+                changed.append((key, original))
+        changed.sort()
+        print(f"endpoints proved {len(endpoint_proofs)}, disproved {sum(1 for _, equal in endpoint_proofs if not equal)}")
     missing = [key for key in new_endpoints if key not in routed_endpoints
                and not any(re.sub(r"_leaf\d+(/\w+)$", r"\1", other) == key for other in [])]
     registers_new = {register_key(name) for name, (master, _) in new.cells.items()
@@ -460,10 +481,24 @@ def main():
                 if pin_info(cell, pin)[0] == "output":
                     source_net[routed.source_name(name, pin)] = net
 
-    def plan(forbidden):
+    def plan(forbidden, buffered):
         # a reused net takes a load more, so a net already at the fanout limit is passed over
         max_fanout = args.max_fanout
         added_loads = defaultdict(int)
+        buffers = {}
+
+        # a register output or input port that the new cones would load past the limit feeds them
+        # through one buffer of its own
+        def source(net):
+            if net not in buffered:
+                return net
+            if net not in buffers:
+                index = len(new_cells) + 1
+                buffers[net] = f"{args.prefix}_net_{index}"
+                added_loads[net] += 1
+                new_cells.append((f"{args.prefix}_cell_{index}", "sg13g2_buf_2", {"A": net, "X": buffers[net]},
+                                  f"buffer of {net}"))
+            return buffers[net]
 
         def reusable(value):
             for net in by_value.get(value, []):
@@ -482,11 +517,11 @@ def main():
                 return built[net]
             value = new_values[net]
             if net in new.ports and new.ports[net] == "input":
-                result = net
+                result = source(net)
             elif net in new.driver and (library[new.cells[new.driver[net][0]][0]]["sequential"]
                                         or library[new.cells[new.driver[net][0]][0]]["macro"]):
                 cell, pin = new.driver[net]
-                result = source_net[new.source_name(cell, pin)]
+                result = source(source_net[new.source_name(cell, pin)])
             elif reusable(value):
                 result = reusable(value)
                 reused.append((result, net, False))
@@ -532,16 +567,16 @@ def main():
             added_loads[net] += 1
             rewired.append((instances[0], pin, net, routed_endpoints[key]))
 
-        return new_cells, reused, rewired
+        return new_cells, reused, rewired, added_loads
 
     # Every reused net is proved equal to the net of the new netlist that it replaces. A net that
     # fails (equal on the random words by chance) is barred, and the cones are planned again.
-    proof_folder = Path(args.tcl).parent / f"{args.prefix}_proofs"
-    proof_folder.mkdir(parents=True, exist_ok=True)
     forbidden = set()
+    buffered = set()
+    fanout_barred = set()
     proved = {}
     for attempt in range(1, 11):
-        new_cells, reused, rewired = plan(forbidden)
+        new_cells, reused, rewired, added_loads = plan(forbidden, buffered)
         failed = []
         for routed_net, new_net, inverted in reused:
             key = (routed_net, new_net, inverted)
@@ -549,12 +584,25 @@ def main():
                 proved[key] = prove_equal(routed, routed_net, new, new_net, inverted, proof_folder, len(proved))
             if not proved[key]:
                 failed.append(routed_net)
-        print(f"plan {attempt}: {len(new_cells)} cells, {len(reused)} nets reused, {len(failed)} disproved")
-        if not failed:
+        # A net of the routed netlist may take several new loads, so the limit is checked on the
+        # whole plan. A reused net over it is barred, and a source goes through a buffer.
+        over = sorted(net for net, count in added_loads.items()
+                      if (net in routed.driver or net in routed.ports) and len(routed.loads[net]) + count > args.max_fanout)
+        sources = [net for net in over if net in routed.ports
+                   or library[routed.cells[routed.driver[net][0]][0]]["sequential"]
+                   or library[routed.cells[routed.driver[net][0]][0]]["macro"]]
+        if set(sources) & buffered:
+            raise SystemExit(f"sources over the fanout limit through their buffer: {sorted(set(sources) & buffered)}")
+        print(f"plan {attempt}: {len(new_cells)} cells, {len(reused)} nets reused, {len(failed)} disproved"
+              + (f", {len(over)} over the fanout limit" if over else ""))
+        if not failed and not over:
             break
         forbidden.update(failed)
+        fanout_barred.update(net for net in over if net not in sources and net not in forbidden)
+        forbidden.update(net for net in over if net not in sources)
+        buffered.update(sources)
     else:
-        raise SystemExit("reused nets still disproved after 10 plans")
+        raise SystemExit("reused nets still disproved or over the fanout limit after 10 plans")
 
     with open(args.tcl, "w") as stream:
         stream.write("# written by flow/eco_plan.py\n")
@@ -570,8 +618,12 @@ def main():
     with open(args.report, "w") as stream:
         stream.write(f"random words {WORDS} of 64 bits{', rate 1/2 only' if PLAIN else ', biased'}, seed {args.seed}\n")
         stream.write(f"endpoints compared {len(routed_endpoints)}, changed {len(changed)}\n")
+        if args.prove:
+            disproved = {key for key, equal in endpoint_proofs if not equal}
+            stream.write(f"endpoints matching {args.prove} proved by sat {len(endpoint_proofs)}, "
+                         f"disproved {len(disproved)}\n")
         for key, original in changed:
-            stream.write(f"changed {key}\n")
+            stream.write(f"changed {key}{' (equal on the random words, disproved)' if args.prove and key in disproved else ''}\n")
         stream.write(f"cells added {len(new_cells)}\n")
         for name, master, connections, origin in new_cells:
             stream.write(f"cell {name} {master} (from {origin})\n")
@@ -579,7 +631,12 @@ def main():
         for net, origin, inverted in sorted(reused):
             stream.write(f"reused {net} ({'inverted, ' if inverted else ''}for {origin})\n")
         for net in sorted(forbidden):
-            stream.write(f"barred {net} (equal on the random words, disproved)\n")
+            if net in fanout_barred:
+                stream.write(f"barred {net} (over the fanout limit)\n")
+            else:
+                stream.write(f"barred {net} (equal on the random words, disproved)\n")
+        for net in sorted(buffered):
+            stream.write(f"buffered {net} (over the fanout limit)\n")
     print(Path(args.report).read_text(), end="")
 
 

@@ -17,8 +17,10 @@ proc net_pins {net} {
 
 set block [ord::get_db_block]
 set before {}
+set origin {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set origin [$inst getName] [$inst getLocation]
 }
 set connected {}
 foreach net [$block getNets] {
@@ -76,28 +78,47 @@ foreach name $own {
     replace_cell $cell [lindex [get_lib_cells */$next] 0]
 }
 
-if {[worst_slack slow max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-}
-if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
-    repair_timing -hold -hold_margin 0
-}
-report_stage ${eco}_repaired
+# A cell of the start that a repair sized up and the legalizer then moved is put back at its old
+# size and place, and kept from the next round of repairs, because the start's placement is frozen.
+for {set round 1} {1} {incr round} {
+    if {[worst_slack slow max] < 0} {
+        repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    }
+    if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
+        repair_timing -hold -hold_margin 0
+    }
+    report_stage ${eco}_repaired
 
-set locked {}
-set kept [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        dict set kept $name 1
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    set locked {}
+    set kept [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            dict set kept $name 1
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $origin $name] && [$inst getLocation] ne [dict get $origin $name]} { lappend moved $inst }
+    }
+    if {![llength $moved]} break
+    if {$round == 5} { error "$eco repair: cells of the start still moved after $round rounds" }
+    foreach inst $moved {
+        set name [$inst getName]
+        puts "$eco repair: $name moved by the legalizer after sizing, put back as [dict get $before $name]"
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $before $name]] 0]
+        $inst setLocation {*}[dict get $origin $name]
+        set_dont_touch [get_cells $name]
+    }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
 puts "$eco repair: $changed cells new or resized"
 

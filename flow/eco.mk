@@ -1,0 +1,193 @@
+# patched sources
+# The copy is made in a scratch folder and synced by checksum, so a file in $(1)/src is rewritten
+# only when its content changes.
+define eco_sources
+	@mkdir -p $(1)/src
+	@copy=$$(mktemp -d $(1)/src.XXXXXX); \
+	cp -r rtl tb model design.json $$copy/; \
+	for file in $(2); do \
+	    patch -s -p1 -d $$copy --no-backup-if-mismatch < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done; \
+	$(PYTHON) -c 'import json, sys; \
+	    path, prefix = sys.argv[1:]; design = json.load(open(path)); \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["model"] = prefix + design["model"]; \
+	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $$copy/design.json $(1)/src/; \
+	rsync -rc --delete $$copy/ $(1)/src/; \
+	rm -rf $$copy
+	@echo "$(1)/src: sources with $(2)"
+endef
+
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# rules of one ECO
+# Arguments: the ECO's name, the prefix of its variables, the stem of its source and synthesis
+# targets, the variable that holds the flow folder it starts from, and the ECO built before it.
+# The folder, the patch list and the picture are set beforehand in $(2), $(2)_PATCHES and
+# $(2)_PICTURE, and endpoints that the plan proves by SAT in $(2)_PROVE. The shared stages are
+# 1.1's scripts run with PRD_BUILD set to the ECO's flow folder.
+# A continued recipe line ends in $(backslash), because define joins lines at a bare backslash and
+# the commands that make echoes into the logs would change.
+backslash := \$(empty)
+
+define eco_flow
+$(2)_SRC := $$($(2))/src
+$(2)_FLOW := $$($(2))/flow
+$(2)_STAMPS := $$($(2)_FLOW)/stamps
+$(3)_stamp = $$(addprefix $$($(2)_STAMPS)/,$$(addsuffix .sha,$$(1)))
+
+$$($(2)_STAMPS)/%.sha: %
+	@mkdir -p $$(@D)
+	@sha256sum $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+.PHONY: $(3)-source
+$(3)-source:
+	$$(call eco_sources,$$($(2)),$$($(2)_PATCHES))
+
+# synthesis
+$(2)_RTL = $$(shell $$(PYTHON) -c 'import json; print(" ".join(json.load(open("$$($(2)_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: $(3)-synth
+$(3)-synth: $(3)-source
+	$$(MAKE) $$($(2)_FLOW)/prd_synth.v
+
+$$($(2)_FLOW)/prd_synth.v: $$(call $(3)_stamp,$$($(2)_SRC)/design.json $$($(2)_RTL) flow/synth.tcl flow/settings.tcl flow/prd.abc) $$(STAMPS)/lanes.txt
+	@mkdir -p $$($(2)_FLOW)/logs
+	PRD_BUILD=$$($(2)_FLOW) PRD_RTL="$$($(2)_RTL)" PRD_INC="$$(RTL_INC)" LANES=$$(LANES) $$(YOSYS) -c flow/synth.tcl $(backslash)
+	    > $$($(2)_FLOW)/logs/synth.log 2>&1 || { tail -20 $$($(2)_FLOW)/logs/synth.log; exit 1; }
+	@cat $$($(2)_FLOW)/reports/synth_cells.txt
+
+# plan against the routed netlist of the start
+$$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.v $$($(2)_FLOW)/prd_synth.v flow/eco_plan.py)
+	@mkdir -p $$($(2)_FLOW)/reports
+	$$(PYTHON) flow/eco_plan.py --prefix $(1) --routed $$($(4))/final.v --new $$($(2)_FLOW)/prd_synth.v --liberty $$(ECO_LIBERTY) $(backslash)
+	$(if $($(2)_PROVE),    --prove $$($(2)_PROVE) $(backslash)
+	)    --tcl $$@.new --report $$($(2)_FLOW)/reports/$(1)_plan.txt > $$($(2)_FLOW)/logs/$(1)_plan.log 2>&1 $(backslash)
+	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_plan.log; exit 1; }
+	@mv $$@.new $$@
+	@head -5 $$($(2)_FLOW)/reports/$(1)_plan.txt
+
+# splice into the start database
+$$($(2)_FLOW)/route.odb: $$(call $(3)_stamp,$$($(4))/final.odb $$($(2)_FLOW)/$(1)_plan.tcl flow/eco_splice.tcl $$(FLOW_COMMON) $$(SDC_FILES))
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) PRD_ECO_START=$$($(4))/final.odb $$(OPENROAD) flow/eco_splice.tcl > $$($(2)_FLOW)/logs/$(1).log 2>&1 $(backslash)
+	    || { tail -20 $$($(2)_FLOW)/logs/$(1).log; exit 1; }
+	@cat $$($(2)_FLOW)/reports/$(1)_route_summary.txt
+
+.PHONY: $(1)-plan $(1)-route
+$(1)-plan: $(5) $(3)-synth
+	$$(MAKE) $$($(2)_FLOW)/$(1)_plan.tcl
+
+$(1)-route: $(1)-plan
+	$$(MAKE) $$($(2)_FLOW)/route.odb
+
+# repair and finish
+$$($(2)_FLOW)/eco.odb: $$(call $(3)_stamp,$$($(2)_FLOW)/route.odb flow/eco_extract.tcl flow/eco_repair.tcl $$(FLOW_COMMON) $$(SDC_FILES))
+	PRD_BUILD=$$($(2)_FLOW) $$(OPENROAD) flow/eco_extract.tcl > $$($(2)_FLOW)/logs/eco_extract.log 2>&1 $(backslash)
+	    || { tail -20 $$($(2)_FLOW)/logs/eco_extract.log; exit 1; }
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) $$(OPENROAD) flow/eco_repair.tcl > $$($(2)_FLOW)/logs/$(1)_repair.log 2>&1 $(backslash)
+	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_repair.log; exit 1; }
+	@cat $$($(2)_FLOW)/reports/$(1)_before_summary.txt $$($(2)_FLOW)/reports/eco_summary.txt
+
+$$($(2)_FLOW)/final.gds: $$(call $(3)_stamp,$$($(2)_FLOW)/eco.odb flow/finish.tcl flow/def2gds.py $$(FLOW_COMMON) $$(SDC_FILES))
+	PRD_BUILD=$$($(2)_FLOW) $$(OPENROAD) flow/finish.tcl > $$($(2)_FLOW)/logs/finish.log 2>&1 $(backslash)
+	    || { tail -20 $$($(2)_FLOW)/logs/finish.log; exit 1; }
+	@cat $$($(2)_FLOW)/reports/final_summary.txt
+
+.PHONY: $(1)-repair $(1)
+$(1)-repair: $(1)-route
+	$$(MAKE) $$($(2)_FLOW)/eco.odb
+
+$(1): $(1)-repair
+	$$(MAKE) $$($(2)_FLOW)/final.gds
+
+# checks on the final database
+# The scan check reads the chain report of 1.1, because an ECO leaves the chains as they are.
+$(2)_DB := $$($(2)_FLOW)/final.odb
+$(2)_VIEWS := $$($(2))/views
+
+.PHONY: $(1)-checks $(1)-views $(1)-views-commit $(1)-signoff $(1)-signoff-run $(1)-rtl-signoff
+$(1)-checks:
+	@mkdir -p $$($(2)_FLOW)/logs
+	status=0; $(backslash)
+	PRD_CHECK_DB=$$($(2)_DB) $$(OPENROAD) scripts/check_floorplan.tcl > $$($(2)_FLOW)/logs/check_floorplan.log 2>&1 || status=1; $(backslash)
+	grep -E "^(PASS|FAIL|CHECK)" $$($(2)_FLOW)/logs/check_floorplan.log || status=1; $(backslash)
+	scripts/scan_shift --work $$($(2))/scan --report $$(FLOW)/reports/scan_chains.txt $$($(2)_DB) || status=1; $(backslash)
+	XCHECK_BUILD=$$($(2))/xcheck scripts/xcheck $(foreach patch,$(filter %rtl.patch,$($(2)_PATCHES)),--patch $(patch)) || status=1; $(backslash)
+	$$(MAKE) stall-report clock-report REPORT_DB=$$($(2)_DB) REPORT_DIR=$$($(2))/reports || status=1; $(backslash)
+	$(if $(5),$$(MAKE) $(1)-layers || status=1; $(backslash)
+	)exit $$$$status
+
+# layers changed against the start GDS
+ifneq ($(5),)
+.PHONY: $(1)-layers
+$(1)-layers:
+	@mkdir -p $$($(2))/reports
+	$$(PYTHON_EXE) flow/eco_layers.py $$($(4))/final.gds $$($(2)_FLOW)/final.gds > $$($(2))/reports/layers.txt.new
+	@mv $$($(2))/reports/layers.txt.new $$($(2))/reports/layers.txt
+	@grep -v " equal$$$$" $$($(2))/reports/layers.txt
+endif
+
+# hand-off views
+$(1)-views:
+	$$(MAKE) views VIEWS_DB=$$($(2)_DB) VIEWS=$$($(2)_VIEWS)
+
+$(1)-views-commit: $(1)-views
+	@grep -q "^extracted" $$($(2)_VIEWS)/parasitics.txt || { echo "views/$(1) takes extracted views only"; exit 1; }
+	mkdir -p views/$(1)
+	cp $$($(2)_VIEWS)/prd.lef $$(foreach corner,$$(VIEWS_CORNERS),$$($(2)_VIEWS)/prd_$$(corner).lib) views/$(1)/
+
+# sign-off
+$(1)-rtl-signoff: $(3)-source
+	$$(SIGNOFF) run signoff/prd_$(1).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(1)_rtl
+
+$(subst eco,ECO,$(1))_RECORD ?= --record
+
+$(1)-signoff: $(1)
+	$$(MAKE) $(1)-signoff-run
+
+$(1)-signoff-run:
+	status=0; $(backslash)
+	$$(MAKE) $(1)-checks || status=1; $(backslash)
+	$$(MAKE) $(1)-views || status=1; $(backslash)
+	$$(SIGNOFF) run signoff/prd_$(1).toml -j $$(SIGNOFF_JOBS) $$($(subst eco,ECO,$(1))_RECORD) || status=1; $(backslash)
+	exit $$$$status
+
+# picture and clock table
+# The picture draws the new cells red, the cells of the start grey and fill light.
+.PHONY: $(1)-picture $(1)-views-doc
+$(1)-picture:
+	@mkdir -p build/picture
+	echo "read_db $$($(2)_DB)" > build/picture/$(1)_def.tcl
+	echo "write_def build/picture/$(1).def" >> build/picture/$(1)_def.tcl
+	$$(OPENROAD) build/picture/$(1)_def.tcl > build/picture/$(1)_def.log 2>&1
+	$$(PYTHON_EXE) flow/eco_picture.py build/picture/$(1).def $($(2)_PICTURE) $(1)_cell_
+
+$(1)-views-doc:
+	$$(PYTHON) flow/views_clocks.py $$($(2)_VIEWS) $$($(2)_DB) doc/integration_clocks_$(1).inc
+endef
+
+# ECO 1, release 1.2, on the final database of 1.1
+ECO := build/eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PICTURE := runs/r12_eco1_cells.png
+$(eval $(call eco_flow,eco1,ECO,eco,FLOW,))
+
+# ECO 2, release 1.3, on the final database of 1.2
+ECO2 := build/eco2
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
+ECO2_PICTURE := runs/r14_eco2_cells.png
+$(eval $(call eco_flow,eco2,ECO2,eco2,ECO_FLOW,eco1))
+
+# ECO 3, release 1.4, on the final database of 1.3
+ECO3 := build/eco3
+ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
+ECO3_PICTURE := runs/r15_eco3_cells.png
+
+# The plan proves every register of the sequencer by SAT, because random words seldom meet an
+# exact code of a state register, and a next state that only such a code reaches could look
+# unchanged.
+ECO3_PROVE := '^register (u_seq\.|(acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles)(\[[0-9]+\])?/)'
+$(eval $(call eco_flow,eco3,ECO3,eco3,ECO2_FLOW,eco2))
