@@ -502,7 +502,7 @@ def main():
 
         def reusable(value):
             for net in by_value.get(value, []):
-                if net in forbidden:
+                if net in forbidden or net in buffered:
                     continue
                 if len(routed.loads[net]) + added_loads[net] < max_fanout:
                     return net
@@ -571,6 +571,39 @@ def main():
 
     # Every reused net is proved equal to the net of the new netlist that it replaces. A net that
     # fails (equal on the random words by chance) is barred, and the cones are planned again.
+    # loads of each routed net once the changed registers take their new nets and every cell left
+    # without a load is removed, as the splice does
+    def loads_after_splice(added_loads, rewired):
+        remaining = defaultdict(int)
+        for net, loads in routed.loads.items():
+            remaining[net] = len(loads)
+        for net, count in added_loads.items():
+            remaining[net] += count
+        dead = []
+        for instance, pin, net, old_net in rewired:
+            remaining[old_net] -= 1
+            if remaining[old_net] == 0:
+                dead.append(old_net)
+        removed = set()
+        while dead:
+            net = dead.pop()
+            if net not in routed.driver:
+                continue
+            cell = routed.driver[net][0]
+            master, pins = routed.cells[cell]
+            if cell in removed or library[master]["sequential"] or library[master]["macro"]:
+                continue
+            outputs = [pin for pin in pins if pin_info(library[master], pin)[0] == "output"]
+            if any(remaining[pins[pin]] > 0 for pin in outputs):
+                continue
+            removed.add(cell)
+            for pin, input_net in pins.items():
+                if pin not in outputs:
+                    remaining[input_net] -= 1
+                    if remaining[input_net] == 0:
+                        dead.append(input_net)
+        return remaining
+
     forbidden = set()
     buffered = set()
     fanout_barred = set()
@@ -585,9 +618,11 @@ def main():
             if not proved[key]:
                 failed.append(routed_net)
         # A net of the routed netlist may take several new loads, so the limit is checked on the
-        # whole plan. A reused net over it is barred, and a source goes through a buffer.
+        # whole plan, with the loads that the splice removes along the old cones taken off. A
+        # reused net over it is barred, and a source goes through a buffer.
+        remaining = loads_after_splice(added_loads, rewired)
         over = sorted(net for net, count in added_loads.items()
-                      if (net in routed.driver or net in routed.ports) and len(routed.loads[net]) + count > args.max_fanout)
+                      if count and (net in routed.driver or net in routed.ports) and remaining[net] > args.max_fanout)
         sources = [net for net in over if net in routed.ports
                    or library[routed.cells[routed.driver[net][0]][0]]["sequential"]
                    or library[routed.cells[routed.driver[net][0]][0]]["macro"]]

@@ -20,7 +20,7 @@ set before {}
 set origin {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-    dict set origin [$inst getName] [$inst getLocation]
+    dict set origin [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 set connected {}
 foreach net [$block getNets] {
@@ -107,7 +107,8 @@ for {set round 1} {1} {incr round} {
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $origin $name] && [$inst getLocation] ne [dict get $origin $name]} { lappend moved $inst }
+        if {[string match ${eco}_* $name] || ![dict exists $origin $name]} continue
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $origin $name]} { lappend moved $inst }
     }
     if {![llength $moved]} break
     if {$round == 5} { error "$eco repair: cells of the start still moved after $round rounds" }
@@ -115,7 +116,9 @@ for {set round 1} {1} {incr round} {
         set name [$inst getName]
         puts "$eco repair: $name moved by the legalizer after sizing, put back as [dict get $before $name]"
         replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $before $name]] 0]
-        $inst setLocation {*}[dict get $origin $name]
+        lassign [dict get $origin $name] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
         set_dont_touch [get_cells $name]
     }
 }

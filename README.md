@@ -55,9 +55,9 @@ The test command, which CI runs, is
 
     make -j 4 ci
 
-It checks the environment on bad inputs, regenerates the test cases and compares them with `tests/cases/`, runs `signoff run --only lock,design,bench,coverage,mutants` for `prd`, `prd_eco1` and `prd_eco2`, the four-state check, the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation, the last two also on damaged inputs. `.ci/run` from a clean clone of 0a8c946 with an empty HOME, in the machine's own environment, passed in 9 minutes 36 seconds (later commits change only documents).
+It checks the environment on bad inputs, regenerates the test cases and compares them with `tests/cases/`, runs `signoff run --only lock,design,bench,coverage,mutants` for `prd`, `prd_eco1`, `prd_eco2` and `prd_eco3`, the four-state check, the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation, the last two also on damaged inputs. The last time measured for `.ci/run` from a clean clone with an empty HOME is in [doc/releases.rst](doc/releases.rst), Continuous integration.
 
-`make signoff` rebuilds release 1.1 to GDS, runs the project's checks, reports and hand-off views and every `signoff` check of `prd`, applies ECO 1 (`flow/eco1.mk`) and then ECO 2 (`flow/eco2.mk`) beside them, and then does the same for `prd_eco1` and `prd_eco2` side by side; `prd` and `prd_eco2` record their figures in `runs/signoff.csv`. The ECOs' patches are in `eco/` and their shared scripts are `flow/eco_plan.py`, `flow/eco_splice.tcl` and `flow/eco_repair.tcl`. The flow stages are `make synth floorplan pdn place cts route eco finish`, each a checkpoint under `build/flow/`, redone only when the content of its inputs changes; the ECOs' are under `build/eco/flow/` and `build/eco2/flow/`. `make views-commit`, `make eco1-views-commit` and `make eco2-views-commit` copy the hand-off views into `views/`, `make views-doc` and `make eco1-views-doc` and `make eco2-views-doc` write the tables of the integration notes, `make picture`, `make congestion`, `make eco1-picture` and `make eco2-picture` draw the pictures in `runs/`, `make eco2-layers` lists the layers that ECO 2 changed, `make power-report` breaks down the clock network's power and the cell area of a finished build, and `make stall-report clock-report` (each with a `-test` target on bad inputs) the stall group's timing and the clock arrivals.
+`make signoff` rebuilds release 1.1 to GDS, runs the project's checks, reports and hand-off views and every `signoff` check of `prd`, applies ECO 1, ECO 2 and ECO 3 in turn beside them (`flow/eco.mk`), and then runs the same for `prd_eco1`, `prd_eco2` and `prd_eco3` side by side; `prd` and `prd_eco3` record their figures in `runs/signoff.csv`. The ECOs' patches are in `eco/` and their shared scripts are `flow/eco_plan.py`, `flow/eco_splice.tcl` and `flow/eco_repair.tcl`. The flow stages are `make synth floorplan pdn place cts route eco finish`, each a checkpoint under `build/flow/`, redone only when the content of its inputs changes; the ECOs' are under `build/eco/flow/`, `build/eco2/flow/` and `build/eco3/flow/`. `make views-commit` and `make ecoN-views-commit` (N = 1, 2, 3) copy the hand-off views into `views/`, `make views-doc` and `make ecoN-views-doc` write the tables of the integration notes, `make picture`, `make congestion` and `make ecoN-picture` draw the pictures in `runs/`, `make eco2-layers` and `make eco3-layers` list the layers that ECO 2 and ECO 3 changed, `make power-report` breaks down the clock network's power and the cell area of a finished build, and `make stall-report clock-report` (each with a `-test` target on bad inputs) the stall group's timing and the clock arrivals.
 
 To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e, 1.3 90edb46) beside the locked copy of the limits and testbench, give it an empty `build/`, and run `make signoff`: about 5 hours for 1.0, 3.5 hours for 1.1, 2.25 hours for 1.2 and 2.6 hours for 1.3 ([doc/releases.rst](doc/releases.rst)).
 
