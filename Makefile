@@ -142,12 +142,12 @@ early: $(FLOW)/place.odb
 # four-state check, the stall and clock reports), the hand-off views, then every check of
 # signoff in both modes, recorded in runs/signoff.csv. The three ECOs are built in turn beside
 # 1.1's checks, their log in build/eco3/eco_make.log, and their own checks and sign-offs then run
-# side by side.
+# two at a time, because three sign-offs side by side ran out of the machine's 48 GB in R15.
 # Only prd_eco3 records its figures, so that no two --record runs overlap. The rows of prd_eco1
 # and prd_eco2 stay those of releases 1.2 and 1.3, whose databases this build gives again byte
 # for byte. Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS ?= 5
+ECO_SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff
 signoff: finish
@@ -162,10 +162,9 @@ signoff: finish
 	wait $$eco || { echo "an ECO failed, see $(ECO3)/eco_make.log"; status=1; }; \
 	tail -60 $(ECO3)/eco_make.log; \
 	$(MAKE) eco1-signoff-run ECO1_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO)/eco1_signoff.log 2>&1 & eco1=$$!; \
-	$(MAKE) eco2-signoff-run ECO2_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO2)/eco2_signoff.log 2>&1 & eco2=$$!; \
 	$(MAKE) eco3-signoff-run SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) || status=1; \
 	wait $$eco1 || status=1; \
-	wait $$eco2 || status=1; \
+	$(MAKE) eco2-signoff-run ECO2_RECORD= SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(ECO2)/eco2_signoff.log 2>&1 || status=1; \
 	cat $(ECO)/eco1_signoff.log $(ECO2)/eco2_signoff.log; \
 	exit $$status
 

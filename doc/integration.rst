@@ -187,3 +187,14 @@ The change could not be made in metal only, because 1.2 places no spare cell. EC
 R14's release run measured 25.97 mW at the typical corner on the workload run (7.93 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0498 ns at the fast corner.
 
 .. include:: integration_clocks_eco2.inc
+
+Release 1.4
+===========
+
+Release 1.4 (commit 10a46da, run R15) is ECO 3 on the layout of release 1.3 and replaces 1.3. Pins, pin order, outline, supply straps, clock tree, scan chains and port budgets are 1.3's. At the ports one case changes: a sample dropped in the cycle in which an acquisition without ``CTRL.CONT`` ends (sequencer state DONE), or one dropped a cycle earlier whose report waits through a stall that holds DONE, now gives every record and then ERROR record 1 in a packet of its own, with STATUS.OVERFLOW set and the acquisition not counted in ACQ_COUNT. Releases 1.1 to 1.3 sent no ERROR record there, set OVERFLOW and counted the acquisition. Like every FIFO overflow, such a drop needs inputs beyond the interface's rules (samples faster than the specified rate, or stalls longer than 32 cycles), so a top that keeps to them sees no difference. One that frames the result stream by ``res_tlast`` sees the ERROR record as a packet of one record, as after any abort in that cycle.
+
+The change could not be made in metal only, because 1.3 places no spare cell. ECO 3 adds 59 logic cells and two antenna diodes and removes 28 cells near the sequencer, so the front-end layers change at those cells as well as the metal and via layers along the rerouted nets. ``make eco3-layers`` lists Activ, GatPoly, Cont, Recog.diode, Metal1 to Metal5 and Via1 to Via4 as changed against 1.3 (x 308 to 2,340 um, y 477 to 994 um), and NWell, pSD, TopVia1 and TopMetal1 as unchanged. A mask set of 1.3 therefore needs new front-end masks and new masks for Metal1 to Metal5 and Via1 to Via4, as for 1.3 against 1.2. Take the LEF and Liberty files from ``views/eco3`` (written by ``make eco3-views`` under ``build/eco3/views``, with the GDS, netlists, SPEF and SDC), and rebalance the top to the clock table below. ``views/eco2`` stays as 1.3's.
+
+R15's sign-off on the release build measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0467 ns at the fast corner. The LEF abstract is byte-equal to 1.3's, and the timing models differ from 1.3's by a few picoseconds of clock arrival.
+
+.. include:: integration_clocks_eco3.inc

@@ -646,4 +646,4 @@ Release 1.4 repairs the sample drop in DONE (see Errors and aborts) as a third E
 
 The three ECOs share one make fragment, ``flow/eco.mk``, in which each ECO names its folder, its patches, its start and the ECO before it. The plan of ECO 3 also proves by SAT every register input of the sequencer that the random words find unchanged (``--prove``). Random words seldom meet one exact code of a one-hot state register, and the next state of ``u_seq.failed`` differs only in such a code (DONE with ``overflow_seen`` high and ``CTRL.CONT`` low), so the simulation alone found eight of the nine registers. ECO 1 and ECO 2 are planned as before, without the option. The plan also counts the loads of each net of the start once the splice has removed the old cones. A reused net that the new cones would load past the fanout limit of 8 is not reused, and a register output or input port is fed to them through one buffer (``u_seq.state[2]`` here). The repair may size up cells of the start, but their placement is frozen, so a sized cell that the legalizer moves is put back at its old size, place and orientation and kept from the next round of repairs. In ECO 3 that took three rounds. Neither rule changes the plans or databases of ECO 1 and ECO 2.
 
-The change cannot be made in metal only, for the reasons of ECO 2: release 1.3 places no spare cell, and no placed cell computes the new next states. The new cones take free sites near the sequencer, the cells of the old cones that lose their last load are removed, and ECO 3 is again an all-layer ECO. ``make eco3-layers`` lists 15 of the GDS's 34 layers as changed against 1.3: Activ, GatPoly and Cont, Metal1 (shapes and pins) to Metal5, Via1 to Via4, and NWell and pSD. The well layers differ in four small shapes near (1,890, 750) um, where a new cell meets a row of fill and the merged outline changes. TopVia1 and TopMetal1 do not change. Sign-off's configuration ``signoff/prd_eco3.toml`` has the same limits, the design patched six times, and a ``[frozen]`` table whose start is 1.3's final database.
+The change cannot be made in metal only, for the reasons of ECO 2: release 1.3 places no spare cell, and no placed cell computes the new next states. The new cones take free sites near the sequencer, the cells of the old cones that lose their last load are removed, and ECO 3 is again an all-layer ECO. ``make eco3-layers`` lists 14 of the GDS's 34 layers as changed against 1.3: Activ, GatPoly and Cont at the new, removed and resized cells and the fill round them, Recog.diode at two antenna diodes that the repair's global route placed, Metal1 (shapes and pins) to Metal5 and Via1 to Via4 along the rerouted nets. NWell, pSD, TopVia1 and TopMetal1 do not change. Sign-off's configuration ``signoff/prd_eco3.toml`` has the same limits, the design patched six times, and a ``[frozen]`` table whose start is 1.3's final database.

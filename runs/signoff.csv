@@ -44,3 +44,18 @@ prd_eco2,setup_slack_ns,0.051044
 prd_eco2,synth_cells,121219
 prd_eco2,timed_endpoints,28853
 prd_eco2,wire_length_um,3.78421e+06
+prd_eco3,bench_pass_cycles,1515
+prd_eco3,bench_search_cycles,33173
+prd_eco3,cell_area_um2,1.10221e+06
+prd_eco3,core_area_um2,3.85909e+06
+prd_eco3,die_area_um2,3.92112e+06
+prd_eco3,excepted_endpoints,328
+prd_eco3,exceptions,8
+prd_eco3,hold_slack_ns,0.046685
+prd_eco3,max_delays_ns,10.51
+prd_eco3,period_ns,8.51
+prd_eco3,power_mw,25.971
+prd_eco3,setup_slack_ns,0.051043
+prd_eco3,synth_cells,120081
+prd_eco3,timed_endpoints,28853
+prd_eco3,wire_length_um,3.78881e+06
