@@ -37,6 +37,12 @@ Each release of ``prd`` is one commit, built by one run whose record is in ``run
      - OPEN on the mutants, ``prd`` and ``prd_eco2``; ``prd_eco1`` OPEN on 1.2's defect
      - FAIL on the mutants (``prd_eco2``)
      - 2 hours 34 minutes, then 16.5 minutes
+   * - 1.4
+     - 10a46da
+     - R15 (:doc:`../runs/r15_eco3`)
+     - OPEN on the mutants, ``prd``, ``prd_eco2`` and ``prd_eco3`` (``prd_eco3`` run again alone after the machine ran out of memory); ``prd_eco1`` OPEN on 1.2's defect
+     - FAIL on the mutants (``prd_eco3``)
+     - 2 hours 43 minutes, then 45 minutes for ``prd_eco3`` 17 minutes
 
 Release 1.0
 ===========
@@ -132,7 +138,158 @@ Release 1.2 keeps its defect and its rows in ``signoff/pending``, and stays buil
 
 Rebuild: ``git checkout 90edb46`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies ECO 1 and then ECO 2, and runs the three configurations.
 
+Release 1.4
+===========
+
+Commit 10a46da, built as run R15 (:doc:`../runs/r15_eco3`).
+
+What changed and why: ECO 3 on release 1.3's routed database repairs the sample drop at the end of an acquisition, which R14 had found by reading the RTL and R15 reached from the ports. A sample dropped in the DONE cycle of an acquisition without ``CTRL.CONT``, or a drop one cycle earlier whose report waits through a stall that holds DONE, set STATUS.OVERFLOW with no ERROR record in releases 1.1 to 1.3. In 1.4 it ends the acquisition with ERROR record 1 after the last record, as a drop one cycle earlier already did (the specification, Errors and aborts, and Functional ECO of release 1.4). The DONE branch of the sequencer changes, and with it the next state of nine registers, with 59 new cells and 28 removed. The patches ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch`` apply after 1.3's, and run ``overflow`` gains a walk of the drop across the last record in both standards. The three ECOs now share one make fragment (``flow/eco.mk``). The plan proves the sequencer's register inputs by SAT and keeps the fanout limit, and the repair puts back a sized cell of the start that the legalizer moved. ECO 1 and ECO 2 rebuild byte for byte with these scripts. ``make signoff`` rebuilds 1.1 and the three ECOs and signs off ``prd`` and the three ECO configurations, the last three side by side. Only ``prd`` and ``prd_eco3`` record their figures.
+
+``make signoff`` as one command in a clean clone of 10a46da on an empty build folder took 2 hours 43 minutes and returned 2. It rebuilt every database of 1.1, 1.2 and 1.3 byte-equal to R14's and ECO 3's equal to its first build, and printed::
+
+    SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN prd_eco1 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults
+    SIGNOFF OPEN prd_eco2 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+The three ECO sign-offs ran side by side, and the kernel killed ``prd_eco3``'s for want of memory after its power check (the machine has 48 GB). ``signoff run signoff/prd_eco3.toml -j 8 --record``, the command of ``make eco3-signoff-run``, was then run alone on the same build (45 minutes, its DRC 2,688 s) and printed::
+
+    SIGNOFF OPEN prd_eco3 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+The Makefile after the release runs the ECO sign-offs two at a time. ``signoff run signoff/prd_eco3.toml --release`` on the same build printed::
+
+    SIGNOFF FAIL prd_eco3 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The figures of R15, 1.4 against 1.3 (R14): setup +0.0510 / +0.0510 ns; hold at fast and slow +0.0467 and +0.164 / +0.0498 and +0.165 ns; power 25.97 / 25.97 mW and clock network power 7.936 / 7.934 mW (estimates, as above); cell area 1,102,214 / 1,101,941 um2; static IR drop 0.0965% for both; stall group +0.157 / +0.465 ns, because the new cones of ``u_seq.record_kind`` and ``u_seq.failed`` follow the sequencer's abort decode, which the stall feeds; DRC, LVS, equiv, rtl, gatesim (24 of 24, the new walk included), coverage (99.07% / 97.46%), frozen (7 of 7) and goals pass; mutants 25 of 30, open. The ECO's frozen figures against 1.3's final database: 59 cells added (goal at most 175), 28 removed (59), 3 resized (59), 0 moved (0), 214 nets rerouted (390). R15 gives the SHA-256 sums of ECO 3's databases.
+
+Releases 1.2 and 1.3 keep their defects: 1.2's under ``prd_eco1``'s rows in ``signoff/pending``, and 1.3's in the specification and the interface document. ``prd_eco2``'s bench does not contain R15's walk, which is in ``eco/eco3_tb.patch`` only, so its checks still pass. 1.4 replaces 1.3 at the chip (:doc:`integration`, Release 1.4).
+
+Rebuild: ``git checkout 10a46da`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies ECO 1, ECO 2 and ECO 3, and runs the four configurations.
+
+Figures of the ECO releases
+===========================
+
+The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 and 1.3, each from its release run, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - 1.2 (R12e, 9a6053e)
+     - 1.3 (R14, 90edb46)
+     - Source
+   * - Setup, core_clk, slow
+     - 8.51 ns, 5% OCV, 255 ps uncertainty
+     - +0.0510 ns (typical +1.512, fast +1.702)
+     - +0.0510 ns (typical +1.512, fast +1.702)
+     - ``signoff`` slack
+   * - Hold, fast / slow
+     - 50 ps uncertainty
+     - +0.0495 / +0.160 ns
+     - +0.0498 / +0.165 ns
+     - ``signoff`` slack
+   * - Stall group setup
+     - met at slow
+     - +0.464 ns, 1,420 endpoints
+     - +0.465 ns, 1,420 endpoints
+     - ``make stall-report``
+   * - Placement stage setup
+     - within 0.43 ns
+     - 1.1's placement
+     - 1.1's placement
+     - flow, placement
+   * - Flow against sign-off
+     - within 25 ps
+     - +0.051 / +0.049 ns
+     - +0.051 / +0.050 ns
+     - flow's last stage
+   * - Longest pass
+     - 1,520 cycles
+     - 1,515
+     - 1,515
+     - bench workload
+   * - Offset search
+     - 58,750 cycles
+     - 33,173
+     - 33,173
+     - bench workload
+   * - Logic cells
+     - 59,000 planned, 62,000 ceiling
+     - 58,759
+     - 58,641
+     - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702 and 58,596
+   * - Power
+     - 30.0 mW
+     - 25.97 mW
+     - 25.97 mW
+     - ``signoff`` power
+   * - Clock network power
+     - 12.0 mW
+     - 7.935 mW
+     - 7.934 mW
+     - ``signoff`` power
+   * - Cell area
+     - 1,200,000 um2
+     - 1,101,911 um2
+     - 1,101,941 um2
+     - ``signoff`` placement
+   * - Macro area
+     - at least 900,600 um2
+     - 900,614 um2
+     - 900,614 um2
+     - ``signoff`` goals
+   * - Utilization / outline
+     - 53%, die 2,499.6 x 1,568.7 um
+     - 51.89%, met
+     - 51.89%, met
+     - ``signoff`` placement, goals
+   * - Overflow, router markers, antenna
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - flow, ``signoff`` routing, antenna
+   * - Clock insertion, mean / skew
+     - as short as the floorplan allows
+     - 2.360 / 0.857 ns
+     - 2.360 / 0.852 ns
+     - ``make clock-report``
+   * - Clock slew / port register skew
+     - 150 ps / 0.5 ns
+     - 113.99 ps / 0.116 ns
+     - 113.99 ps / 0.117 ns
+     - ``signoff`` clocks
+   * - Electrical, crossings
+     - met, pass
+     - met, pass
+     - met, pass
+     - ``signoff`` electrical, crossings
+   * - Netlist against RTL
+     - equal
+     - pass (rtl, equiv, gatesim 24 of 24)
+     - pass (rtl, equiv, gatesim 24 of 24)
+     - ``signoff`` rtl, equiv, gatesim
+   * - Static IR drop
+     - 2%
+     - 0.0965%
+     - 0.0965%
+     - ``signoff`` ir
+   * - DRC, LVS
+     - clean
+     - clean, both databases
+     - clean, all three databases
+     - ``signoff`` drc, lvs
+   * - Coverage
+     - 90% lines and branches
+     - pass
+     - 99.06% / 97.37%
+     - ``signoff`` coverage
+   * - Mutants
+     - 26 of 30
+     - 25 of 30, open
+     - 25 of 30, open
+     - ``signoff`` mutants
+
 Continuous integration
 ======================
 
-CI runs ``.ci/run``, which installs what it needs and runs ``make -j 4 ci``. Times of that command measured from clean clones with an empty HOME: 752a33f 16.5 minutes, e49fb1f 18 minutes, 2f7a9cc 15.5 minutes, c897cdc 15 minutes, d36b738 (release 1.1) 15 minutes, 34adde9 13.5 minutes, and fc520b6, with ``prd_eco1``'s checks and the environment check in CI, 7 minutes 24 seconds (``.ci/run``, real 7m23.7s, on a machine with nothing else running), and 0a8c946 (release 1.3's documents), with ``prd_eco2``'s checks in CI, 9 minutes 36 seconds (real 9m36.2s, nothing else running). The current figure is in the README.
+CI runs ``.ci/run``, which installs what it needs and runs ``make -j 4 ci``. Times of that command measured from clean clones with an empty HOME: 752a33f 16.5 minutes, e49fb1f 18 minutes, 2f7a9cc 15.5 minutes, c897cdc 15 minutes, d36b738 (release 1.1) 15 minutes, 34adde9 13.5 minutes, and fc520b6, with ``prd_eco1``'s checks and the environment check in CI, 7 minutes 24 seconds (``.ci/run``, real 7m23.7s, on a machine with nothing else running), and 0a8c946 (release 1.3's documents), with ``prd_eco2``'s checks in CI, 9 minutes 36 seconds (real 9m36.2s, nothing else running), and 10a46da (release 1.4), with ``prd_eco3``'s checks in CI, 9 minutes 52 seconds (real 9m51.7s, while the release run's flow of 1.1 ran beside it). The current figure is in the README.
