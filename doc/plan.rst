@@ -360,7 +360,35 @@ The sequencer produces an acquisition's last record (BSYM of symbol 3, or the P1
      - as in the last record's cycle. The report is given once ``res_tready`` rises
      - as a drop in DONE
 
-In every case the next acquisition starts clean, because the FIFO is emptied while ``run`` is low and the report clears in its first unstalled cycle. With ``CTRL.CONT`` set, ``run`` stays high through DONE, and a drop there is taken as an abort in the next cycle (DETECT) with ERROR record 1 and ``STATUS.OVERFLOW``, after ACQ_COUNT has counted the acquisition. Release 1.4 keeps this. It was read from the RTL and is not tested.
+In every case the next acquisition starts clean, because the FIFO is emptied while ``run`` is low and the report clears in its first unstalled cycle.
+
+With ``CTRL.CONT`` set, ``run`` stays high through DONE and the sequencer returns from DONE to DETECT with detection armed, so a sample can also be dropped after DONE. A drop then has the outcome it has without ``CTRL.CONT`` up to and including the DONE cycle: a drop that the sequencer sees by DONE, in its own cycle or waiting there through a stall, ends that acquisition with ERROR record 1 and leaves it uncounted. A drop in DETECT belongs to the acquisition that ``CTRL.CONT`` has started. The finished acquisition has then been counted, and ERROR record 1 ends the new one in a packet of its own, since the new one has produced no record. In every case ``STATUS.OVERFLOW`` is set alone, ``CTRL.ENABLE`` is cleared with STD and CONT kept, and the acquisition that software starts next runs clean. The reason is the one for which the DONE branch reads ``overflow_seen`` in stalled cycles. ACQ_COUNT beside the result stream then follows one rule in both modes, and ``res_tready`` never changes what a drop does.
+
+Release 1.4 does not meet this with ``CTRL.CONT``, which is a known defect. Its DONE branch takes the drop only without ``CTRL.CONT``. With it, the branch pulses ``acq_done`` and returns to DETECT, and the drop is taken there as an abort once it is reported. Releases 1.1 to 1.3 behave the same with ``CTRL.CONT``, because their DONE branch with CONT is that of 1.4. With ``CTRL.CONT`` set a drop has these outcomes, by its cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop, with ``CTRL.CONT``
+     - Specification
+     - Releases 1.1 to 1.4
+   * - two or more cycles before the last record's cycle, or in the cycle before it
+     - the abort comes first and the last record is not produced. ERROR record 1 closes the packet with ``res_tlast``, ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
+     - the same
+   * - in the last record's cycle
+     - every record, the last with ``res_tlast``, then ERROR record 1 in a packet of its own. ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
+     - the same, unless a stall holds DONE (row after next)
+   * - in DONE
+     - as in the last record's cycle
+     - **defect**: every record, then ERROR record 1 alone and ``STATUS.OVERFLOW``, but ACQ_COUNT counts the acquisition
+   * - in the last record's cycle, with the result term of the stall holding DONE
+     - as in the last record's cycle. The report is given once ``res_tready`` rises
+     - **defect**: as a drop in DONE
+   * - in DETECT, from its first cycle
+     - every record, ACQ_COUNT counts the acquisition, then ERROR record 1 alone, which ends the acquisition that ``CTRL.CONT`` started. ``STATUS.OVERFLOW`` alone, ``CTRL.ENABLE`` cleared
+     - the same
+
+Run ``overflow`` tests the rows with ``CTRL.CONT`` from the ports in five trials (verification document, Release 1.4): in T2 the drop in the cycle before the last record's, in it, in DONE and in the first cycle of DETECT, and in ATSC the drop in the last record's cycle with the stall holding DONE. A drop two or more cycles ahead is not tried with CONT. The trials of the DONE row and of the stalled row fail on 1.4's RTL and netlists, and are listed in ``signoff/pending`` under ``prd_eco3``. The repair, which 1.4 does not make, is a DONE branch that tests ``overflow_seen`` before ``ctrl_cont`` and pulses ``acq_done`` only without it. On a copy of the sources outside the repository with that branch, every run of the bench passes.
 
 Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall holds DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
 

@@ -234,7 +234,7 @@ Each trial checks STATUS before the start, the records and packets that leave, S
 
 The walk starts with the last answer after 72 cycles (ATSC) or 68 cycles (T2) and lowers it by one cycle per trial. Outcomes must follow the order of the table, and the walk stops at the first trial without an ERROR record, after at most 40 trials. At least two trials must give the ERROR record in place of the last record, and exactly two after every record: the drop in the last record's cycle and the drop in DONE. The ATSC walk runs on ``noise_zero`` and the T2 walk on ``p1_short``. Between them, two more ATSC trials repeat the latencies of the two middle trials with ``res_tready`` held low from the arrival of BSYM 0, so that BSYM 0 waits at the port and BSYM 1 and 2 fill the result skid buffer when BSYM 3 is produced. The result term of the stall then holds DONE. Each of them must give the ERROR record after every record, and the bench checks at the port that BSYM 0 is still waiting after the burst.
 
-That each step moves the drop one cycle against the last record was read from a copy of the bench with a monitor of internal signals, outside the repository. In every trial exactly one sample was dropped, in slot 3 of the history frame, and the last record came 2,052 (ATSC) or 21,884 (T2) cycles after the last frame's last beat plus the latency. In both standards the drops fell two cycles before the last record's cycle, one cycle before it, in it, and in DONE, and the last trial, one cycle later, dropped nothing because ``run`` had fallen. In the held trials the stall was high in DONE.
+That each step moves the drop one cycle against the last record was read from a copy of the bench with a monitor of internal signals. In R15 that copy was outside the repository. Since R16 ``make done-slots`` builds it under ``build/done_slots`` from ``eco/monitor/`` and prints the cycle and the sequencer's state of each drop in the walks, and the slot of each DONE cycle for R15's cases (see DONE slots below). In every trial exactly one sample was dropped, in slot 3 of the history frame, and the last record came 2,052 (ATSC) or 21,884 (T2) cycles after the last frame's last beat plus the latency. In both standards the drops fell two cycles before the last record's cycle, one cycle before it, in it, and in DONE, and the last trial, one cycle later, dropped nothing because ``run`` had fallen. In the held trials the stall was high in DONE.
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +272,70 @@ The walk fails on release 1.3's RTL: ``BENCH FAIL sample drop against the last r
 
 Run ``overflow`` took 1.3 to 1.4 s without the walk and 6.8 to 8.7 s with it, on a machine that also ran other jobs.
 
+Walk with CONT
+--------------
+
+R16 adds five trials with ``CTRL.CONT`` set to run ``overflow`` (``eco/eco3_tb.patch``), with the burst, the reference edge and the latencies of the walks without CONT. Up to the DONE cycle CONT changes nothing, so each latency puts the drop in the cycle that it has in the walk of the same standard, and the trials take their latencies from that walk's crossover (the first latency whose drop falls in the last record's cycle: 70 in ATSC, 66 in T2). In T2, on ``p1_short``, four trials put the drop in the cycle before the last record's (67), in the last record's cycle (66), in DONE (65) and in the first cycle of the DETECT that CONT starts (64). A T2 acquisition is about a third as long as an ATSC one, and that keeps the run's time down. In ATSC, on ``noise_zero``, one trial puts the drop in the last record's cycle with ``res_tready`` held low from the arrival of BSYM 0, so that the result term of the stall holds DONE (70, as in the held trials without CONT). ``make done-slots`` shows each drop in the cycle named, with the stall high in DONE in the held trial.
+
+Each trial sets CONT with ENABLE, and checks STATUS before the start, every record and its ``res_tlast`` against the case, the packets, STATUS (BUSY, FLUSHING, OVERFLOW, OVERRUN and ACQ_COUNT) and CTRL (ENABLE cleared, STD and CONT kept) once the engine is idle, that no FFT or result traffic follows, and that OVERFLOW clears. Then it runs one more acquisition of the same case with CONT, which must give every FFT beat and record exactly, no error bit, ACQ_COUNT one higher and the case's LAST_METRIC, and is ended by a software abort while detection is armed again, which sends no record. With CONT every drop ends in an ERROR record. A trial fails at once on anything but these three outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Records, STATUS and CTRL
+   * - ERROR record in place of the last record
+     - every record but the last, then ERROR record 1 with ``res_tlast``, one packet. OVERFLOW alone, ACQ_COUNT unchanged, ENABLE cleared
+   * - ERROR record after every record, not counted
+     - every record in one packet, then ERROR record 1 in a second. OVERFLOW alone, ACQ_COUNT unchanged, ENABLE cleared
+   * - ERROR record after every record, counted
+     - as the row above, but ACQ_COUNT counts the acquisition
+
+The outcome that the specification gives each cycle (Errors and aborts) is then compared. A trial with another outcome prints a line beginning ``MISS``, and once the walks without CONT have run too, the run fails with the number of misses and the first. The trials are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last answer
+     - Drop
+     - Specification
+     - Release 1.4 (R16)
+   * - T2, 67 cycles
+     - the cycle before the last record's
+     - ERROR record in place of the last record
+     - the same
+   * - T2, 66
+     - the last record's cycle
+     - ERROR record after every record, not counted
+     - the same
+   * - T2, 65
+     - DONE
+     - ERROR record after every record, not counted
+     - **miss**: counted
+   * - T2, 64
+     - the first cycle of DETECT
+     - ERROR record after every record, counted
+     - the same
+   * - ATSC, 70, results held
+     - the last record's cycle, stall high in DONE
+     - ERROR record after every record, not counted
+     - **miss**: counted
+
+On 1.4's RTL run ``overflow`` fails: ``BENCH FAIL 2 of 5 drops with CONT differ from the specification; first: sample drop against the last record with CONT (ATSC, last FFT answer after 70 cycles, results held from BSYM 0, drop in the cycle of BSYM 3, with the stall high in DONE): every record, counted, then ERROR record 1 alone, expected every record, then ERROR record 1 alone, not counted``. Gatesim gives the same line on the patched synthesis netlist and on the ECO's final netlist, from all four starts. This is a defect of 1.4 (``signoff/pending``, ``prd_eco3:bench:run/test=overflow`` and the rows that follow from it). It is not repaired, and 1.4's RTL, netlists and layout stay as released.
+
+The named bad input is 1.4's own DONE branch, a repair that takes the drop in DONE only without CONT, and the trials fail on it as above. On a copy of the sources outside the repository whose DONE branch tests ``overflow_seen`` before ``ctrl_cont``, all five trials give the specification's outcome and all twelve runs pass. The same trials, run alone on the RTL of releases 1.1, 1.2 and 1.3, give the outcomes of 1.4 (R16).
+
+Run ``overflow`` took 8.8 s before R16 and 10.9 s with the CONT trials on 1.4's RTL, where it runs to its end before it fails, and 10.2 s on the repaired copy. The twelve runs on the repaired copy took 30.6 s together, each run alone on an otherwise idle machine. The limit is 40 s. Sign-off's ``rtl_simulation_s`` on 1.4 (19.7 s in R16's first check) leaves out run ``overflow``, whose log gives no time once it fails.
+
+DONE slots
+----------
+
+``make done-slots`` builds the monitored copy of 1.4's bench under ``build/done_slots``: ECO 3's sources, the run ``done_slots`` of ``eco/monitor/done_slots_tb.patch``, the monitor ``eco/monitor/done_slot_monitor.sv`` bound into the bench, and a model of the clock gate written from its function. The bench that sign-off runs has none of them and reads nothing inside the design. Run ``done_slots`` repeats R15's cases ``atsc_work`` and ``p1_short`` with the FFT answer's latency raised by 0 to 7 cycles and prints a ``MON DONE`` line for each DONE cycle with its slot in the history's 8-cycle frame. Run ``overflow`` prints a ``MON DROP`` line for each dropped sample with the sequencer's state, and the target shows those of the walks against the last record beside each trial's line. The target fails if a build or run fails, if run ``done_slots`` does not pass or gives other than 16 DONE cycles, or if run ``overflow`` gives no verdict or no drop in the walks. It failed with a monitor that waits for a state code that the sequencer never takes (``run done_slots: not 16 DONE cycles``). Its DONE cycles and slots equal those of R15's monitored copy line for line.
+
 Not run or not checked:
 
-* With ``CTRL.CONT`` set, a drop in DONE is taken in the next cycle, in DETECT, as in release 1.3. That was read from the RTL and is not tested.
-* The cycle of each drop against the last record and the stall in DONE were read from the monitored copy, not from the ports.
+* A drop two or more cycles ahead of the last record's cycle is not tried with CONT, and no drop later than the first cycle of DETECT. Both are read from the RTL.
+* The cycle of each drop against the last record and the stall in DONE are read from the monitored copy of ``make done-slots``, not from the ports.
 
 Timing reports
 ==============

@@ -1,6 +1,6 @@
 --- a/tb/prd_tb.sv
 +++ b/tb/prd_tb.sv
-@@ -1848,6 +1848,189 @@
+@@ -1848,6 +1848,326 @@
          fft_latency = FFT_LATENCY;
      endtask
  
@@ -162,6 +162,135 @@
 +                           walk, ahead, after));
 +    endtask
 +
++    // Sample drop against the end of an acquisition with CTRL.CONT set, with the burst and the
++    // latencies of the walks without CONT. Up to the DONE cycle CONT changes nothing, so each
++    // latency puts the drop in the cycle that it takes in the walk of the same standard, whose
++    // crossover fixes the latencies here. The P1 case is used for the cycles one at a time because
++    // its acquisition is a third as long as the ATSC one, and ATSC for the stall held in DONE.
++    // With CONT, run stays high after DONE, so a later drop falls in the DETECT that CONT starts.
++    // The outcome of each cycle is the specification's (Errors and aborts): a drop that the
++    // sequencer sees up to its DONE cycle, in that cycle or waiting through a stall, ends the
++    // acquisition as without CONT and is not counted, and one in DETECT ends the acquisition that
++    // CONT has started, after the finished one has been counted. A trial whose outcome differs is
++    // printed as a miss, and the run fails once the walks without CONT have run too.
++    localparam int LAST_NEXT = 3;
++
++    int cont_misses = 0;
++    string cont_first_miss = "";
++
++    function automatic string last_outcome_name(input int outcome);
++        case (outcome)
++            LAST_AHEAD: return "ERROR record 1 in place of the last record, not counted";
++            LAST_AFTER: return "every record, then ERROR record 1 alone, not counted";
++            LAST_NEXT: return "every record, counted, then ERROR record 1 alone";
++            default: return "every record and no ERROR record";
++        endcase
++    endfunction
++
++    task automatic cont_drop_trial(input int latency, input bit hold, input int expected, input string place);
++        logic [31:0] status;
++        logic [31:0] ctrl;
++        longint reference_cycle;
++        int packets_before;
++        int counted;
++        int outcome;
++        string standard;
++        string trial;
++        standard = case_cfg[0][1] ? "P1" : "ATSC";
++        trial = $sformatf("sample drop against the last record with CONT (%s, last FFT answer after %0d cycles",
++                          standard, latency);
++        if (hold)
++            trial = {trial, ", results held from BSYM 0"};
++        trial = {trial, ", drop ", place, ")"};
++
++        // no error bit left from before
++        apb_read(REG_STATUS, status);
++        if ((status & 32'h33) != 0)
++            fail($sformatf("%s: STATUS %08h before the start", trial, status));
++        packets_before = packets;
++        error_code = 1;
++        if (hold)
++            res_hold_from = 2;
++
++        ctrl = case_cfg[0];
++        case_cfg[0] = ctrl | 32'h4;
++        fft_latency = SHORT_LATENCY;
++        start_case();
++        while (frames_done < fti_frames - 1) begin
++            wait_core(16);
++            check_deadline("the last FFT output frame");
++        end
++        fft_latency = latency;
++        while (frames_done < fti_frames) begin
++            wait_core(16);
++            check_deadline("the end of the last FFT output frame");
++        end
++        sample_count = sample_index;
++        reference_cycle = answers[$].ready - latency + (case_cfg[0][1] ? LAST_REFERENCE_P1 : LAST_REFERENCE_ATSC);
++        while ((reference_cycle - first_beat_cycle) % 8 != 0)
++            reference_cycle++;
++        burst_at(reference_cycle);
++        if (hold) begin
++            wait_core(LAST_BURST + 16);
++            if (!res_tvalid || res_position != 2)
++                fail($sformatf("%s: BSYM 0 is not waiting at the port after the burst", trial));
++            res_hold_from = -1;
++        end
++
++        // run stays high with CONT, so every drop ends in an ERROR record and the engine stops
++        wait_idle();
++        sample_run = 1'b0;
++        wait_core(100);
++        if (answers.size() != 0 || frame_beat != 0 || res_tvalid || packet_open)
++            fail($sformatf("%s: FFT or result traffic after the engine went idle", trial));
++
++        // records, packets and STATUS: OVERFLOW alone, and the finished acquisition counted or not
++        apb_read(REG_STATUS, status);
++        counted = int'(8'(status[15:8] - 8'(acquisitions_before)));
++        if ((status & 32'h33) != 32'h1 << OVERFLOW || counted > 1)
++            fail($sformatf("%s: STATUS %08h after the burst", trial, status));
++        if (!error_seen)
++            fail($sformatf("%s: no ERROR record after a drop with CONT", trial));
++        if (res_position == res_count - 1 && packets == packets_before + 1 && counted == 0)
++            outcome = LAST_AHEAD;
++        else if (res_position == res_count && packets == packets_before + 2)
++            outcome = counted == 1 ? LAST_NEXT : LAST_AFTER;
++        else
++            fail($sformatf("%s: %0d of %0d records, %0d packets, ACQ_COUNT %0d after %0d", trial, res_position,
++                           res_count, packets - packets_before, status[15:8], acquisitions_before));
++
++        // ENABLE cleared by the engine, STD and CONT kept
++        apb_check(REG_CTRL, case_cfg[0] & 32'h6, 32'h7);
++        apb_write(REG_STATUS, 32'h1 << OVERFLOW);
++        apb_check(REG_STATUS, 0, 32'h33);
++        $display("%s: %s, STATUS %08h", trial, last_outcome_name(outcome), status);
++        if (outcome != expected) begin
++            $display("MISS %s: %s, but the specification gives: %s", trial, last_outcome_name(outcome),
++                     last_outcome_name(expected));
++            if (cont_misses == 0)
++                cont_first_miss = $sformatf("%s: %s, expected %s", trial, last_outcome_name(outcome),
++                                            last_outcome_name(expected));
++            cont_misses++;
++        end
++        case_active = 1'b0;
++        error_code = 0;
++
++        // the acquisition that follows, with CONT, runs clean: every record and FFT beat, no error
++        // bit, counted, then detection armed again until the software abort
++        fft_latency = SHORT_LATENCY;
++        run_case();
++        case_cfg[0] = ctrl;
++    endtask
++
++    // after_first is the latency at which the walk without CONT of the same standard first puts
++    // the drop in the cycle of the last record
++    task automatic cont_drop_sweep(input int after_first);
++        cont_drop_trial(after_first + 1, 1'b0, LAST_AHEAD, "in the cycle before the last record's");
++        cont_drop_trial(after_first, 1'b0, LAST_AFTER, "in the last record's cycle");
++        cont_drop_trial(after_first - 1, 1'b0, LAST_AFTER, "in DONE");
++        cont_drop_trial(after_first - 2, 1'b0, LAST_NEXT, "in the first cycle of DETECT");
++    endtask
++
 +    task automatic last_drop_sweep();
 +        int after_first;
 +        int outcome;
@@ -178,19 +307,27 @@
 +            if (outcome != LAST_AFTER)
 +                fail($sformatf("sample drop against the last record (ATSC, last FFT answer after %0d cycles, results held from BSYM 0): no ERROR record after BSYM 3", latency));
 +        end
++
++        // the drop in the cycle of BSYM 3 with the stall high in DONE, with CONT
++        cont_drop_trial(after_first, 1'b1, LAST_AFTER, "in the cycle of BSYM 3, with the stall high in DONE");
 +        late_gap = 0;
 +
 +        // P1 walk on p1_short
 +        load_case("p1_short");
 +        load_reference_if_needed();
 +        last_drop_walk(LAST_LATENCY_P1, after_first);
++
++        // the cycle before the last record's, the last record's, DONE and the first of DETECT, with CONT
++        cont_drop_sweep(after_first);
 +        fft_latency = FFT_LATENCY;
++        if (cont_misses > 0)
++            fail($sformatf("%0d of 5 drops with CONT differ from the specification; first: %s", cont_misses, cont_first_miss));
 +    endtask
 +
      // runs
  
      // both counts leave out stalled cycles, so a run with stalls gives the workload's figures
-@@ -2016,6 +2199,9 @@
+@@ -2016,6 +2336,9 @@
          abort_sweep(1'b1, OVERFLOW_START);
          open_gap = 0;
          fft_latency = FFT_LATENCY;

@@ -191,3 +191,47 @@ ECO3_PICTURE := runs/r15_eco3_cells.png
 # unchanged.
 ECO3_PROVE := '^register (u_seq\.|(acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles)(\[[0-9]+\])?/)'
 $(eval $(call eco_flow,eco3,ECO3,eco3,ECO2_FLOW,eco2))
+
+# the DONE slot figures of R15
+# A copy of ECO 3's sources under build/done_slots takes run done_slots
+# (eco/monitor/done_slots_tb.patch) and the monitor eco/monitor/done_slot_monitor.sv, which is
+# bound into the bench and reads the sequencer's state, the history's slot and the FIFO. Run
+# done_slots repeats R15's cases atsc_work and p1_short with the FFT answer's latency raised by
+# 0 to 7 cycles and gives the slot of each DONE cycle in the history's 8-cycle frame. Run overflow
+# gives the cycle and the sequencer's state of each drop in the walks against the last record.
+# The bench that sign-off runs has neither. The target fails when a build or a run fails, when
+# run done_slots does not end with BENCH PASS or gives other than 16 DONE cycles, and when run
+# overflow gives no verdict or no drop in a walk; the verdict of run overflow is printed as it is.
+VERILATOR ?= verilator
+DONE_SLOTS := build/done_slots
+DONE_SLOTS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# another monitor may be given to see the target fail
+DONE_SLOTS_MONITOR ?= eco/monitor/done_slot_monitor.sv
+
+.PHONY: done-slots
+done-slots: eco3-source
+	rm -rf $(DONE_SLOTS)
+	mkdir -p $(DONE_SLOTS)
+	cp -r $(ECO3_SRC) $(DONE_SLOTS)/src
+	patch -s -p1 -d $(DONE_SLOTS)/src --no-backup-if-mismatch < eco/monitor/done_slots_tb.patch
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --top-module prd_tb --Mdir $(DONE_SLOTS)/obj -o bench -j 4 --x-initial unique --x-assign unique \
+	    -I$(DONE_SLOTS)/src/rtl -I$(DONE_SLOTS)/src/tb \
+	    $(DONE_SLOTS_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(DONE_SLOTS_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    eco/monitor/clock_gate.sv \
+	    $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))' \
+	        | sed 's|$(ECO3_SRC)/|$(DONE_SLOTS)/src/|g') \
+	    $(DONE_SLOTS)/src/tb/prd_tb.sv $(DONE_SLOTS_MONITOR) \
+	    > $(DONE_SLOTS)/build.log 2>&1 || { tail -20 $(DONE_SLOTS)/build.log; exit 1; }
+	for run in done_slots overflow; do \
+	    timeout 600 $(DONE_SLOTS)/obj/bench +verilator+seed+1 +test=$$run +period_ns=8.51 > $(DONE_SLOTS)/$$run.log 2>&1 \
+	        || grep -q "^BENCH FAIL" $(DONE_SLOTS)/$$run.log || { tail -5 $(DONE_SLOTS)/$$run.log; echo "run $$run did not finish"; exit 1; }; \
+	done
+	grep -E "^(MON DONE|case )" $(DONE_SLOTS)/done_slots.log | tee $(DONE_SLOTS)/done_slots.txt
+	grep -E "^BENCH (PASS|FAIL)" $(DONE_SLOTS)/done_slots.log | tail -1 | tee -a $(DONE_SLOTS)/done_slots.txt
+	test "$$(grep -c '^MON DONE' $(DONE_SLOTS)/done_slots.log)" = 16 || { echo "run done_slots: not 16 DONE cycles"; exit 1; }
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(DONE_SLOTS)/done_slots.log | tail -1)" = "BENCH PASS" || { echo "run done_slots did not pass"; exit 1; }
+	awk '/^MON /{held = held $$0 "\n"; next} /^sample drop against the last record|^MISS |^BENCH (PASS|FAIL)/{printf "%s", held; print; held = ""; next} {held = ""}' \
+	    $(DONE_SLOTS)/overflow.log | tee $(DONE_SLOTS)/overflow.txt
+	grep -q "^MON DROP" $(DONE_SLOTS)/overflow.txt || { echo "run overflow: no drop in the walks against the last record"; exit 1; }
+	grep -qE "^BENCH (PASS|FAIL)" $(DONE_SLOTS)/overflow.txt || { echo "run overflow gave no verdict"; exit 1; }

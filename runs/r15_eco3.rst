@@ -10,13 +10,13 @@ R15 settles, from the ports, the sample drop at the end of an acquisition that R
 Reaching the drop from the ports
 ================================
 
-The history pops a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. With the bench's FFT model at a fixed latency the DONE cycle always fell in slot 1, which is why no burst had reached it. A copy of the bench with a monitor, outside the repository, ran the ATSC case ``atsc_work`` and the T2 case ``p1_short`` with the FFT latency raised by 0 to 7 cycles, and DONE moved through the slots (by two slots a cycle in ATSC, where four answers add up, and by one in T2)::
+The history pops a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. With the bench's FFT model at a fixed latency the DONE cycle of a case falls in the same slot every time. This record first said slot 1, which the monitor's lines do not show: at the bench's 2,100 cycles DONE falls in slot 2 in ``atsc_work`` and in slot 6 in ``p1_short`` (``make done-slots``, R16). A copy of the bench with a monitor, outside the repository, ran the ATSC case ``atsc_work`` and the T2 case ``p1_short`` with the FFT latency raised by 0 to 7 cycles, and DONE moved through the slots (by two slots a cycle in ATSC, where four answers add up, and by one in T2). That monitor became ``make done-slots`` in R16, which builds the copy under ``build/done_slots`` from 1.4's sources and gives the same cycles and slots for all sixteen DONE cycles. The lines below are as it prints them (the copy of R15 also printed two fields that the target leaves out)::
 
-    MON DONE cycle 227558 slot 2 ... lat 2100      (ATSC)
-    MON DONE cycle 434561 slot 4 ... lat 2101
-    MON DONE cycle 848519 slot 0 ... lat 2103
-    MON DONE cycle 1832384 slot 1 ... lat 2103     (T2)
-    MON DONE cycle 1871426 slot 2 ... lat 2104
+    MON DONE cycle 227558 slot 2 count 1 stall 0 lat 2100      (ATSC)
+    MON DONE cycle 434561 slot 4 count 1 stall 0 lat 2101
+    MON DONE cycle 848519 slot 0 count 1 stall 0 lat 2103
+    MON DONE cycle 1832384 slot 1 count 0 stall 0 lat 2103     (T2)
+    MON DONE cycle 1871426 slot 2 count 0 stall 0 lat 2104
 
 The latency of the FFT engine's answer is not bounded by the interface, so a burst of samples faster than the specified rate reaches DONE. ``res_tready`` held low from BSYM 0 on also lets the result term of the stall hold DONE itself, so that a drop one cycle earlier waits there for its report. 1.3 therefore has a defect, and the walk of ``eco/eco3_tb.patch`` shows it from the ports (verification document, Release 1.4)::
 
@@ -174,7 +174,7 @@ Not run or not checked
 
 * The mutants stay at 25 of 30, a listed miss with the reasons of ``prd:mutants:all`` (``prd_eco3:mutants:all``).
 * ``make signoff`` of the release commit failed by running out of memory, and its ``prd_eco3`` sign-off was run again by hand. The changed order of the Makefile has not been run as a whole.
-* A drop in DONE with ``CTRL.CONT`` set is read from the RTL and not tested. The cycle of each drop against the last record was read from a monitored copy of the bench, not from the ports.
+* A drop in DONE with ``CTRL.CONT`` set was read from the RTL and not tested in R15. R16 tests it and finds a defect of 1.4 (:doc:`r16_rebuild`). The cycle of each drop against the last record was read from a monitored copy of the bench, not from the ports, and ``make done-slots`` has made that copy since R16.
 * ``prd_eco2``'s bench does not contain the new walk, so its checks do not show 1.3's defect, which is listed in the specification and the interface document.
 * The antenna diodes that the top needs at the block's pins were not checked again. No pin changed.
 
