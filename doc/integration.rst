@@ -197,4 +197,6 @@ The change could not be made in metal only, because 1.3 places no spare cell. EC
 
 R15's sign-off on the release build measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0467 ns at the fast corner. The LEF abstract is byte-equal to 1.3's, and the timing models differ from 1.3's by a few picoseconds of clock arrival.
 
+Known defect of 1.4, found after the release (run R16): with ``CTRL.CONT`` set, a sample dropped in the DONE cycle, or dropped in the last record's cycle while the result term of the stall holds DONE, gives every record and then ERROR record 1 in a packet of its own with STATUS.OVERFLOW, as the specification asks, but ACQ_COUNT also counts the acquisition, where the specification asks that it not be counted, as without ``CTRL.CONT``. Releases 1.1 to 1.3 do the same. The records, ``res_tlast`` framing, STATUS.OVERFLOW and CTRL are unaffected, and like every FIFO overflow the case needs inputs beyond the interface's rules. After such a drop in CONT mode ACQ_COUNT can therefore be one higher than the specification gives. The stream does not tell this case from a drop in the next cycle, which the specification counts, so software should not rely on ACQ_COUNT after an overflow in CONT mode. 1.4's layout is not changed for it.
+
 .. include:: integration_clocks_eco3.inc

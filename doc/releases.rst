@@ -163,7 +163,16 @@ The figures of R15, 1.4 against 1.3 (R14): setup +0.0510 / +0.0510 ns; hold at f
 
 Releases 1.2 and 1.3 keep their defects: 1.2's under ``prd_eco1``'s rows in ``signoff/pending``, and 1.3's in the specification and the interface document. ``prd_eco2``'s bench does not contain R15's walk, which is in ``eco/eco3_tb.patch`` only, so its checks still pass. 1.4 replaces 1.3 at the chip (:doc:`integration`, Release 1.4).
 
-Rebuild: ``git checkout 10a46da`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies ECO 1, ECO 2 and ECO 3, and runs the four configurations.
+Rebuild (R16, :doc:`../runs/r16_rebuild`): ``git checkout cc1fade`` beside the locked copy, an empty ``build/``, ``make signoff``; that rebuilds 1.1, applies ECO 1, ECO 2 and ECO 3, and runs the four configurations. cc1fade keeps 10a46da's RTL, constraints, flow scripts and locked patches; its bench patch adds five trials with ``CTRL.CONT`` to run ``overflow``, and its ``make signoff`` runs ``prd_eco1`` beside ``prd_eco3`` at ``-j 5`` and then ``prd_eco2`` at ``-j 8``. In R16 one ``make signoff`` in a clean clone of cc1fade on an empty build folder returned 0 after 3 hours 0 minutes, with a peak of 36.9 GB used of the machine's 48 GB, and rebuilt all 27 compared databases and netlists byte-equal to R15's. It printed::
+
+    SIGNOFF OPEN prd (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN prd_eco3 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults, record
+    SIGNOFF OPEN prd_eco1 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults
+    SIGNOFF OPEN prd_eco2 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+The new trials find a defect of 1.4: with ``CTRL.CONT`` set, a drop in DONE, or in the last record's cycle while a stall holds DONE, lets ACQ_COUNT count the acquisition (the specification, Errors and aborts). Releases 1.1 to 1.3 do the same. It is listed under ``prd_eco3`` in ``signoff/pending`` and not repaired. ``signoff run signoff/prd_eco3.toml --release`` on R16's build printed::
+
+    SIGNOFF FAIL prd_eco3 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: levels, faults
 
 Figures of the ECO releases
 ===========================

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R15's of ``prd`` and ``prd_eco3`` (release 1.4; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R15's of ``prd`` and ``prd_eco3`` (release 1.4, which R16 wrote again byte for byte; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +478,15 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
    * - :doc:`r15_eco3`
      - 10a46da, release 1.4
      - ``make signoff`` from a clean clone (1.1, ECO 1 and ECO 2 byte-equal to R14, ECO 3), ``prd_eco3``'s sign-off again alone after an out-of-memory kill, then ``signoff run --release`` of prd_eco3: FAIL on the mutants alone
+     - +0.0510
+     - 0
+     - +0.0467
+     - 0
+     - DRC and LVS clean
+     - 1,102,214
+   * - :doc:`r16_rebuild`
+     - cc1fade, release 1.4 rebuilt
+     - one ``make signoff`` from a clean clone, every database byte-equal to R15's, peak 36.9 GB; five trials with CONT find a defect of 1.4 (ACQ_COUNT); ``signoff run --release`` of prd_eco3: FAIL on bench, coverage, mutants and gatesim
      - +0.0510
      - 0
      - +0.0467

@@ -8,19 +8,19 @@
 
 ## Status
 
-**The block is not signed off.** No release passed `signoff run --release`: 1.0 to 1.3 each failed on the mutants alone (25 of 30 caught against 26), and so did 1.4 (R15: 31 passed; failed: mutants). Release 1.4 (R15, 10a46da) is the current one and replaces 1.3 at the chip.
+**The block is not signed off.** No release passed `signoff run --release`: 1.0 to 1.3 each failed on the mutants alone (25 of 30 caught against 26), and so did 1.4 in R15. Release 1.4 is the current one and replaces 1.3 at the chip. Its layout and RTL are those of 10a46da (R15); the commit that rebuilds it is cc1fade, whose bench adds the trials with CTRL.CONT, and whose one `make signoff` rebuilt every database byte-equal to R15's in R16 ([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). R16's bench finds a defect of 1.4 with CONT, and `signoff run signoff/prd_eco3.toml --release` on R16's build printed `SIGNOFF FAIL prd_eco3 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim`.
 
-* Closed: the specification, model, RTL at six lanes and testbench; constraints of both modes; the flow from synthesis to GDS with its ECO stages; in the release runs of 1.1 to 1.4, every `signoff` check but the mutants, with timing, power, area, IR drop, DRC and LVS met; the ECOs of 1.2, 1.3 and 1.4 within their frozen goals; the defect of 1.2 that R13 found, repaired in 1.3; the sample drop at the end of an acquisition (a drop in the DONE cycle set STATUS.OVERFLOW with no ERROR record in 1.1 to 1.3), reached from the ports in R15 and repaired in 1.4, whose walk in run `overflow` fails on 1.3; the environment check of the build.
+* Closed: the specification, model, RTL at six lanes and testbench; constraints of both modes; the flow from synthesis to GDS with its ECO stages; in the release runs of 1.1 to 1.4, every `signoff` check but the mutants, with timing, power, area, IR drop, DRC and LVS met; the ECOs of 1.2, 1.3 and 1.4 within their frozen goals; the defect of 1.2 that R13 found, repaired in 1.3; the sample drop at the end of an acquisition (a drop in the DONE cycle set STATUS.OVERFLOW with no ERROR record in 1.1 to 1.3), reached from the ports in R15 and repaired in 1.4, whose walk in run `overflow` fails on 1.3; the environment check of the build; the rebuild of 1.4 by one `make signoff` from a clean clone, byte-equal to R15, with its memory measured (R16); the DONE slot figures of R15, now made by `make done-slots`.
 * Open: the mutants (`signoff/pending`), whose five survivors do not show at the ports in any run the bench can afford.
 * Open, kept as released: 1.2's defect, under `prd_eco1`'s rows in `signoff/pending`, and 1.3's, which `prd_eco2`'s checks do not see because R15's walk is in `eco/eco3_tb.patch` only (specification, Errors and aborts).
-* Not tested: with CTRL.CONT set, a drop in DONE is taken as an abort one cycle later, in DETECT, as in 1.3; that was read from the RTL.
+* Open, kept as released: 1.4's defect found by R16. With CTRL.CONT set, a sample dropped in DONE, or in the last record's cycle while a stall holds DONE, lets ACQ_COUNT count the acquisition, where the specification does not count it; the records, OVERFLOW and CTRL are as specified. Five trials with CONT in run `overflow` test it from the ports, two of them fail on 1.4 and on releases 1.1 to 1.3, and `prd_eco3`'s rows in `signoff/pending` list it (specification, Errors and aborts). It is not repaired.
 * Open in the flow: two weaknesses of the ECO stage's timing reading and detailed route, and an unsettled choice of adders in synthesis ([doc/releases.rst](doc/releases.rst), release 1.1). The ECO plan's random words can miss a changed register, so ECO 3's plan proves the sequencer's registers by SAT; ECO 1's and ECO 2's rest on sign-off's `equiv` check, which passed.
 
 ## Targets and results
 
 Each column is the release run of its release, for 1.0, for 1.1, whose layout the ECOs keep, and for the current release; every figure names the check or report that gave it. Power and IR drop are at the typical corner on the workload run's activity, without glitch power, and the SRAMs' share rests on the kit's Liberty models, so they are estimates. DRC and LVS treat the SRAMs as the kit's black boxes.
 
-| Target | Limit or goal | 1.0 (R08, c29a72d) | 1.1 (R11, d36b738) | 1.4 (R15, 10a46da) | Source |
+| Target | Limit or goal | 1.0 (R08, c29a72d) | 1.1 (R11, d36b738) | 1.4 (R15, 10a46da; R16, cc1fade) | Source |
 | --- | --- | --- | --- | --- | --- |
 | Setup, core_clk, slow | 8.51 ns, 5% OCV, 255 ps uncertainty | +0.0305 ns | +0.0510 ns (typical +1.512, fast +1.702) | +0.0510 ns (typical +1.512, fast +1.702) | `signoff` slack |
 | Hold, fast / slow | 50 ps uncertainty | +0.0547 ns fast | +0.0437 ns fast | +0.0467 / +0.164 ns | `signoff` slack |
@@ -39,13 +39,13 @@ Each column is the release run of its release, for 1.0, for 1.1, whose layout th
 | Clock insertion, mean / skew | as short as the floorplan allows | 2.05 / 0.49 ns | 2.36 / 0.86 ns | 2.361 / 0.853 ns | `make clock-report` |
 | Clock slew / port register skew | 150 ps / 0.5 ns | 104.2 ps / 0.232 ns | 114.0 ps / 0.118 ns | 113.99 ps / 0.116 ns | `signoff` clocks |
 | Electrical, crossings | met, pass | met, pass | met, pass | met, pass | `signoff` electrical, crossings |
-| Netlist against RTL | equal | pass | pass | pass (rtl, equiv, gatesim 24 of 24) | `signoff` rtl, equiv, gatesim |
+| Netlist against RTL | equal | pass | pass | rtl and equiv pass; gatesim 24 of 24 in R15, 22 of 24 in R16 (run `overflow` fails on the defect with CONT on both netlists, as in RTL) | `signoff` rtl, equiv, gatesim |
 | Static IR drop | 2% | 0.097% | 0.0965% | 0.0965% | `signoff` ir |
 | DRC, LVS | clean | clean | clean | clean | `signoff` drc, lvs |
-| Coverage | 90% lines and branches | 99.06% / 97.37% | the same | 99.07% / 97.46% | `signoff` coverage |
-| Mutants | 26 of 30 | 25 of 30, open | 25 of 30, open | 25 of 30, open | `signoff` mutants |
+| Coverage | 90% lines and branches | 99.06% / 97.37% | the same | 99.07% / 97.46% (R15); cannot run in R16 while run `overflow` fails | `signoff` coverage |
+| Mutants | 26 of 30 | 25 of 30, open | 25 of 30, open | 25 of 30, open (R15); cannot run in R16 | `signoff` mutants |
 
-ECO 3 (release 1.4) against 1.3's final database, `signoff` frozen (R15): 59 cells added (goal at most 175), 28 removed (59), 3 resized (59), 0 moved (0), 214 nets rerouted (390); the repair also placed two antenna diodes, which the figure does not count. The figures of releases 1.2 and 1.3, and their ECOs' frozen figures, are in [doc/releases.rst](doc/releases.rst). The 1.4 column's logic cells are those of the patched synthesis; its layout keeps 1.3's cells but 28 and adds 59.
+ECO 3 (release 1.4) against 1.3's final database, `signoff` frozen (R15): 59 cells added (goal at most 175), 28 removed (59), 3 resized (59), 0 moved (0), 214 nets rerouted (390); the repair also placed two antenna diodes, which the figure does not count. The figures of releases 1.2 and 1.3, and their ECOs' frozen figures, are in [doc/releases.rst](doc/releases.rst). The 1.4 column's logic cells are those of the patched synthesis; its layout keeps 1.3's cells but 28 and adds 59. R16 rebuilt the same databases, so its timing, power, area, IR drop, DRC and LVS are R15's.
 
 ## Building and testing
 
@@ -53,11 +53,11 @@ The test command, which CI runs, is
 
     make -j 4 ci
 
-It checks the environment on bad inputs, regenerates the test cases and compares them with `tests/cases/`, runs `signoff run --only lock,design,bench,coverage,mutants` for `prd`, `prd_eco1`, `prd_eco2` and `prd_eco3`, the four-state check, the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation, the last two also on damaged inputs. `.ci/run` from a clean clone of 10a46da (release 1.4) with an empty HOME, in the machine's own environment, passed in 9 minutes 52 seconds while the release run's flow ran beside it (later commits change only documents and the order of `make signoff`, which CI does not run).
+It checks the environment on bad inputs, regenerates the test cases and compares them with `tests/cases/`, runs `signoff run --only lock,design,bench,coverage,mutants` for `prd`, `prd_eco1`, `prd_eco2` and `prd_eco3`, the four-state check, the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation, the last two also on damaged inputs. `.ci/run` from a clean clone of cc1fade with an empty HOME, in the machine's own environment, passed in 10 minutes 7 seconds after R16's `make signoff`, beside its `--release` run (R16; later commits change only documents).
 
-`make signoff` rebuilds release 1.1 to GDS, runs the project's checks, reports and hand-off views and every `signoff` check of `prd`, applies ECO 1, ECO 2 and ECO 3 in turn beside them (`flow/eco.mk`), and then runs the same for `prd_eco1` and `prd_eco3` side by side and for `prd_eco2` after them; `prd` and `prd_eco3` record their figures in `runs/signoff.csv`. The ECOs' patches are in `eco/` and their shared scripts are `flow/eco_plan.py`, `flow/eco_splice.tcl` and `flow/eco_repair.tcl`. The flow stages are `make synth floorplan pdn place cts route eco finish`, each a checkpoint under `build/flow/`, redone only when the content of its inputs changes; the ECOs' are under `build/eco/flow/`, `build/eco2/flow/` and `build/eco3/flow/`. `make views-commit` and `make ecoN-views-commit` (N = 1, 2, 3) copy the hand-off views into `views/`, `make views-doc` and `make ecoN-views-doc` write the tables of the integration notes, `make picture`, `make congestion` and `make ecoN-picture` draw the pictures in `runs/`, `make eco2-layers` and `make eco3-layers` list the layers that ECO 2 and ECO 3 changed, `make power-report` breaks down the clock network's power and the cell area of a finished build, and `make stall-report clock-report` (each with a `-test` target on bad inputs) the stall group's timing and the clock arrivals.
+`make signoff` rebuilds release 1.1 to GDS, runs the project's checks, reports and hand-off views and every `signoff` check of `prd`, applies ECO 1, ECO 2 and ECO 3 in turn beside them (`flow/eco.mk`), and then runs the same for `prd_eco1` and `prd_eco3` side by side at `-j 5` and for `prd_eco2` after them at `-j 8` (`ECO_SIGNOFF_TOGETHER=no` runs the three one at a time); `prd` and `prd_eco3` record their figures in `runs/signoff.csv`. The ECOs' patches are in `eco/` and their shared scripts are `flow/eco_plan.py`, `flow/eco_splice.tcl` and `flow/eco_repair.tcl`. The flow stages are `make synth floorplan pdn place cts route eco finish`, each a checkpoint under `build/flow/`, redone only when the content of its inputs changes; the ECOs' are under `build/eco/flow/`, `build/eco2/flow/` and `build/eco3/flow/`. `make views-commit` and `make ecoN-views-commit` (N = 1, 2, 3) copy the hand-off views into `views/`, `make views-doc` and `make ecoN-views-doc` write the tables of the integration notes, `make picture`, `make congestion` and `make ecoN-picture` draw the pictures in `runs/`, `make eco2-layers` and `make eco3-layers` list the layers that ECO 2 and ECO 3 changed, `make power-report` breaks down the clock network's power and the cell area of a finished build, and `make stall-report clock-report` (each with a `-test` target on bad inputs) the stall group's timing and the clock arrivals. `make done-slots` builds a copy of 1.4's bench with a monitor of internal signals under `build/done_slots` and prints the slot of each DONE cycle for R15's cases and the cycle and sequencer state of each drop in the walks of run `overflow` (the bench that `signoff` runs reads nothing inside the design).
 
-To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e, 1.3 90edb46, 1.4 10a46da) beside the locked copy of the limits and testbench, give it an empty `build/`, and run `make signoff`: about 5 hours for 1.0, 3.5 hours for 1.1, 2.25 hours for 1.2, 2.6 hours for 1.3 and about 3.5 hours for 1.4 ([doc/releases.rst](doc/releases.rst)).
+To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e, 1.3 90edb46, 1.4 cc1fade) beside the locked copy of the limits and testbench, give it an empty `build/`, and run `make signoff`: about 5 hours for 1.0, 3.5 hours for 1.1, 2.25 hours for 1.2, 2.6 hours for 1.3 and 3 hours for 1.4 (R16, [doc/releases.rst](doc/releases.rst)). For 1.4, cc1fade's RTL, constraints, flow scripts and locked patches equal 10a46da's: `git diff 10a46da cc1fade` touches `eco/eco3_tb.patch` (the bench), adds `eco/monitor/` and the `done-slots` target at the end of `flow/eco.mk`, and changes the order and job counts of `make signoff`, `scripts/sample_memory`, `signoff/pending` and documents. R16 rebuilt all 27 compared databases and netlists byte-equal to R15's.
 
 ## Tools and environment
 
@@ -66,6 +66,8 @@ To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053
 * `PDK_ROOT`: the IHP SG13G2 kit, from which the build reads `ihp-sg13g2/libs.ref` (the cells' and SRAM's LEF, GDS and Verilog models, the SRAM's Liberty files) and `ihp-sg13g2/libs.tech` (the extraction rules of `librelane/openrcx` and the GDS layer map of `klayout/tech`).
 * `FLOW_HOME`: OpenROAD-flow-scripts' `flow` folder, from which the build reads the standard cells' Liberty files at the slow, fast and typical corners in `platforms/ihp-sg13g2/lib`.
 
+Machine: `make signoff` of 1.4 ran on 15 cores and 48 GB without swap in 3 hours. Its peak used memory was 36.9 GB, while `prd_eco1`'s and `prd_eco3`'s sign-offs ran side by side at `-j 5` (17.6 and 19.6 GB); one sign-off at `-j 8` took up to 22.8 GB (`prd`), and the flow alone under 6 GB (R16, sampled by `scripts/sample_memory`). On a machine with less than about 40 GB, run `make signoff ECO_SIGNOFF_TOGETHER=no`, which runs the ECO sign-offs one at a time at `SIGNOFF_JOBS` (8, about 23 GB) and adds about 45 minutes; with less than about 24 GB lower `SIGNOFF_JOBS` as well. Neither was run.
+
 `scripts/check_env --list` names every file that the build reads from the two; make stops before any target with one line naming the variable that is unset or lacks one. `build/` may be a link to a cache folder; every result rebuilds from the committed files.
 
 ## Layout of the repository
@@ -73,14 +75,14 @@ To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of release 1.1, one module a file |
-| eco/ | ECO 1 (release 1.2, `rtl.patch`, `tb.patch`), ECO 2 (release 1.3, `eco2_rtl.patch`, `eco2_tb.patch`) and ECO 3 (release 1.4, `eco3_rtl.patch`, `eco3_tb.patch`): patches to the RTL and the testbench, applied in that order |
+| eco/ | ECO 1 (release 1.2, `rtl.patch`, `tb.patch`), ECO 2 (release 1.3, `eco2_rtl.patch`, `eco2_tb.patch`) and ECO 3 (release 1.4, `eco3_rtl.patch`, `eco3_tb.patch`): patches to the RTL and the testbench, applied in that order; `eco/monitor/`, the monitored bench of `make done-slots` |
 | tb/ | top-level testbench `prd_tb` and the four-state check bench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test cases |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and the ECOs' |
-| signoff/ | sign-off configurations `prd`, `prd_eco1` and `prd_eco2`, locked limits and open items |
-| scripts/ | the project's own checks and timing reports |
+| signoff/ | sign-off configurations `prd`, `prd_eco1`, `prd_eco2` and `prd_eco3`, locked limits and open items |
+| scripts/ | the project's own checks and timing reports, and the memory sampler of R16 |
 | views/, views/eco1/, views/eco2/, views/eco3/ | LEF and Liberty of 1.1, 1.2, 1.3 and 1.4, generated by `make views` and `make ecoN-views` |
 | doc/ | specification, interfaces, review, verification, integration notes, releases |
 | runs/ | run table, run records and pictures |
