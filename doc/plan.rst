@@ -388,7 +388,7 @@ Release 1.4 does not meet this with ``CTRL.CONT``, which is a known defect. Its 
      - every record, ACQ_COUNT counts the acquisition, then ERROR record 1 alone, which ends the acquisition that ``CTRL.CONT`` started. ``STATUS.OVERFLOW`` alone, ``CTRL.ENABLE`` cleared
      - the same
 
-Run ``overflow`` tests the rows with ``CTRL.CONT`` from the ports in five trials (verification document, Release 1.4): in T2 the drop in the cycle before the last record's, in it, in DONE and in the first cycle of DETECT, and in ATSC the drop in the last record's cycle with the stall holding DONE. A drop two or more cycles ahead is not tried with CONT. The trials of the DONE row and of the stalled row fail on 1.4's RTL and netlists, and are listed in ``signoff/pending`` under ``prd_eco3``. The repair, which 1.4 does not make, is a DONE branch that tests ``overflow_seen`` before ``ctrl_cont`` and pulses ``acq_done`` only without it. On a copy of the sources outside the repository with that branch, every run of the bench passes.
+Run ``overflow_cont`` tests the rows with ``CTRL.CONT`` from the ports (verification document, Release 1.4, Walk with CONT): in each standard a walk that puts the drop two cycles and one cycle before the last record's and in it, then in ATSC the drop in the last record's cycle with the stall high in DONE, and in T2 the drops in DONE and in the first cycle of DETECT. The trials of the DONE row and of the stalled row fail on 1.4's RTL and netlists, and are listed in ``signoff/pending`` under ``prd_eco3``. The repair, which 1.4 does not make, is a DONE branch that tests ``overflow_seen`` before ``ctrl_cont`` and pulses ``acq_done`` only without it.
 
 Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall holds DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
 

@@ -85,7 +85,7 @@ After an abort that ends an acquisition early, the engine must become idle with 
      - ``overflow``
      - ERROR record 1 with OVERFLOW, or ERROR record 3 with no STATUS bit
    * - abort against a late history read (sweep, R13)
-     - ``overrun``
+     - ``overrun`` (``overrun_walk`` under ``prd_eco1``)
      - TIMING, OFFSET, BSYM 0 and ERROR record 2 with OVERRUN, or ERROR record 3 with no STATUS bit; then a TIMING record that begins a new packet
    * - abort while the last record of ``p1_short`` waits with ``res_tready`` low
      - ``apb_ref``
@@ -135,7 +135,7 @@ On release 1.2's RTL the walk fails at its third trial, with the abort one cycle
 
 The sequencer takes the abort, and in the next cycle the transmitter, which stops one cycle later, starts the forward frame, whose first read the history finds late and reports. ERROR record 3 leaves with OVERRUN set, which the interface document now lists as a known defect of release 1.2; the run stays failing, with its rows in ``signoff/pending``. The orders before it passed: the abort 100 cycles ahead (ERROR record 3, no STATUS bit), 99 cycles after the report (ERROR record 2 and OVERRUN), in the cycle of the report and in the cycle of the late read (ERROR record 2 and OVERRUN). On a copy of 1.2's RTL outside the repository in which ``u_front.u_hist.overrun_pending`` is set only while ``run`` is high, all twelve runs passed and the walk reached every order (abort first at -4175 and -4174); with ``overrun_seen`` of the history also reduced to the reported overrun on that copy, the walk failed with the abort in the late read's cycle (``-4176 ...: ERROR record 3 with STATUS 00000020``); on release 1.1's RTL the first trial failed (``no ERROR record after 2 records``), since 1.1 sends no ERROR record 3.
 
-Sign-off's ``gatesim`` on the patched synthesis netlist and on the ECO's final netlist, rebuilt byte-equal to R12e's, fails run ``overrun`` at the same trial with the same line from all four starts, and passes the other eleven runs (R13).
+Sign-off's configuration ``prd_eco1`` runs 1.2's bench with ``eco/eco1_tb_runs.patch`` applied after ``eco/tb.patch``, which ``make eco-source`` also writes: the walk leaves run ``overrun`` for a run of its own, ``overrun_walk``, and runs ``apb_ref`` and ``apb_reset`` become one run, ``apb``, so that the bench keeps twelve runs. The benches of 1.3 and 1.4 start from ``eco/tb.patch`` without it. On 1.2's RTL run ``overrun_walk`` fails with the line above, in RTL and in ``gatesim`` on the patched synthesis netlist and on the ECO's final netlist from all four starts, and the other eleven runs pass (R17). The row ``prd_eco1:bench:run/test=overrun_walk`` in ``signoff/pending`` lists it with its gate-level runs; while the run fails, sign-off measures neither coverage nor mutants for 1.2.
 
 Release 1.3
 ===========
@@ -275,9 +275,9 @@ Run ``overflow`` took 1.3 to 1.4 s without the walk and 6.8 to 8.7 s with it, on
 Walk with CONT
 --------------
 
-R16 adds five trials with ``CTRL.CONT`` set to run ``overflow`` (``eco/eco3_tb.patch``), with the burst, the reference edge and the latencies of the walks without CONT. Up to the DONE cycle CONT changes nothing, so each latency puts the drop in the cycle that it has in the walk of the same standard, and the trials take their latencies from that walk's crossover (the first latency whose drop falls in the last record's cycle: 70 in ATSC, 66 in T2). In T2, on ``p1_short``, four trials put the drop in the cycle before the last record's (67), in the last record's cycle (66), in DONE (65) and in the first cycle of the DETECT that CONT starts (64). A T2 acquisition is about a third as long as an ATSC one, and that keeps the run's time down. In ATSC, on ``noise_zero``, one trial puts the drop in the last record's cycle with ``res_tready`` held low from the arrival of BSYM 0, so that the result term of the stall holds DONE (70, as in the held trials without CONT). ``make done-slots`` shows each drop in the cycle named, with the stall high in DONE in the held trial.
+Run ``overflow_cont`` (``eco/eco3_tb.patch``) holds the trials with ``CTRL.CONT`` set, with the burst and the reference edge of the walks without CONT. In the bench of 1.4 runs ``apb_ref`` and ``apb_reset`` are one run, ``apb``, which checks the register map and the reference window after power-up and then takes the APB reset, so that the bench keeps twelve runs.
 
-Each trial sets CONT with ENABLE, and checks STATUS before the start, every record and its ``res_tlast`` against the case, the packets, STATUS (BUSY, FLUSHING, OVERFLOW, OVERRUN and ACQ_COUNT) and CTRL (ENABLE cleared, STD and CONT kept) once the engine is idle, that no FFT or result traffic follows, and that OVERFLOW clears. Then it runs one more acquisition of the same case with CONT, which must give every FFT beat and record exactly, no error bit, ACQ_COUNT one higher and the case's LAST_METRIC, and is ended by a software abort while detection is armed again, which sends no record. With CONT every drop ends in an ERROR record. A trial fails at once on anything but these three outcomes:
+Each trial sets CONT with ENABLE, and checks STATUS before the start, every record and its ``res_tlast`` against the case, the packets, STATUS (BUSY, FLUSHING, OVERFLOW, OVERRUN and ACQ_COUNT) and CTRL (ENABLE cleared, STD and CONT kept) once the engine is idle, that no FFT or result traffic follows, and that OVERFLOW clears. With CONT every drop ends in an ERROR record. A trial fails at once on anything but these three outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,9 @@ Each trial sets CONT with ENABLE, and checks STATUS before the start, every reco
    * - ERROR record after every record, counted
      - as the row above, but ACQ_COUNT counts the acquisition
 
-The outcome that the specification gives each cycle (Errors and aborts) is then compared. A trial with another outcome prints a line beginning ``MISS``, and once the walks without CONT have run too, the run fails with the number of misses and the first. The trials are:
+Up to the DONE cycle CONT changes nothing, so a walk with CONT starts at the latency of the walk without CONT of the same standard (72 cycles in ATSC, 68 in T2) and lowers it one cycle per trial until the drop is no longer reported ahead of the last record. That trial's drop is in the last record's cycle; the walk fails unless at least two trials came before it, or after 40 trials. The ATSC walk runs on ``noise_zero``, and one more ATSC trial at the latency of its last trial holds ``res_tready`` low from the arrival of BSYM 0, so that the result term of the stall is high in DONE. The T2 walk runs on ``p1_short``, and two more T2 trials put the drop in DONE and in the first cycle of the DETECT that CONT starts. A T2 acquisition is about a third as long as an ATSC one, which keeps the run's time down. The last trial of each walk and the three trials after the walks are each followed by one more acquisition of the same case with CONT, which must give every FFT beat and record exactly, no error bit, ACQ_COUNT one higher and the case's LAST_METRIC, and is ended by a software abort while detection is armed again, which sends no record.
+
+The outcome that the specification gives each of five cycles (Errors and aborts) is then compared. A trial with another outcome prints a line beginning ``MISS``, and at its end the run fails with the number of misses and the first. ``make done-slots`` shows each drop in the cycle named, with the stall high in DONE in the held trial.
 
 .. list-table::
    :header-rows: 1
@@ -299,42 +301,38 @@ The outcome that the specification gives each cycle (Errors and aborts) is then 
    * - Last answer
      - Drop
      - Specification
-     - Release 1.4 (R16)
-   * - T2, 67 cycles
-     - the cycle before the last record's
+     - Release 1.4
+   * - ATSC 72 and 71, T2 68 and 67 (walks)
+     - two cycles and one cycle before the last record's
      - ERROR record in place of the last record
      - the same
-   * - T2, 66
+   * - ATSC 70, T2 66 (last trials of the walks)
      - the last record's cycle
      - ERROR record after every record, not counted
      - the same
-   * - T2, 65
-     - DONE
-     - ERROR record after every record, not counted
-     - **miss**: counted
-   * - T2, 64
-     - the first cycle of DETECT
-     - ERROR record after every record, counted
-     - the same
-   * - ATSC, 70, results held
+   * - ATSC 70, results held
      - the last record's cycle, stall high in DONE
      - ERROR record after every record, not counted
      - **miss**: counted
+   * - T2 65
+     - DONE
+     - ERROR record after every record, not counted
+     - **miss**: counted
+   * - T2 64
+     - the first cycle of DETECT
+     - ERROR record after every record, counted
+     - the same
 
-On 1.4's RTL run ``overflow`` fails: ``BENCH FAIL 2 of 5 drops with CONT differ from the specification; first: sample drop against the last record with CONT (ATSC, last FFT answer after 70 cycles, results held from BSYM 0, drop in the cycle of BSYM 3, with the stall high in DONE): every record, counted, then ERROR record 1 alone, expected every record, then ERROR record 1 alone, not counted``. Gatesim gives the same line on the patched synthesis netlist and on the ECO's final netlist, from all four starts. This is a defect of 1.4 (``signoff/pending``, ``prd_eco3:bench:run/test=overflow`` and the rows that follow from it). It is not repaired, and 1.4's RTL, netlists and layout stay as released.
-
-The named bad input is 1.4's own DONE branch, a repair that takes the drop in DONE only without CONT, and the trials fail on it as above. On a copy of the sources outside the repository whose DONE branch tests ``overflow_seen`` before ``ctrl_cont``, all five trials give the specification's outcome and all twelve runs pass. The same trials, run alone on the RTL of releases 1.1, 1.2 and 1.3, give the outcomes of 1.4 (R16).
-
-Run ``overflow`` took 8.8 s before R16 and 10.9 s with the CONT trials on 1.4's RTL, where it runs to its end before it fails, and 10.2 s on the repaired copy. The twelve runs on the repaired copy took 30.6 s together, each run alone on an otherwise idle machine. The limit is 40 s. Sign-off's ``rtl_simulation_s`` on 1.4 (19.7 s in R16's first check) leaves out run ``overflow``, whose log gives no time once it fails.
+On 1.4's RTL run ``overflow_cont`` fails: ``BENCH FAIL 2 of 5 drops with CONT differ from the specification; first: sample drop against the last record with CONT (ATSC, last FFT answer after 70 cycles, results held from BSYM 0, drop in the cycle of BSYM 3, with the stall high in DONE): every record, counted, then ERROR record 1 alone, expected every record, then ERROR record 1 alone, not counted``. This is a defect of 1.4, listed in ``signoff/pending`` under ``prd_eco3:bench:run/test=overflow_cont`` with its gate-level runs; while the run fails, sign-off measures neither coverage nor mutants for 1.4. The other eleven runs, run ``overflow`` among them, pass and are not under any row. On a copy of the sources outside the repository whose DONE branch tests ``overflow_seen`` before ``ctrl_cont``, run ``overflow_cont`` passes (R17).
 
 DONE slots
 ----------
 
-``make done-slots`` builds the monitored copy of 1.4's bench under ``build/done_slots``: ECO 3's sources, the run ``done_slots`` of ``eco/monitor/done_slots_tb.patch``, the monitor ``eco/monitor/done_slot_monitor.sv`` bound into the bench, and a model of the clock gate written from its function. The bench that sign-off runs has none of them and reads nothing inside the design. Run ``done_slots`` repeats R15's cases ``atsc_work`` and ``p1_short`` with the FFT answer's latency raised by 0 to 7 cycles and prints a ``MON DONE`` line for each DONE cycle with its slot in the history's 8-cycle frame. Run ``overflow`` prints a ``MON DROP`` line for each dropped sample with the sequencer's state, and the target shows those of the walks against the last record beside each trial's line. The target fails if a build or run fails, if run ``done_slots`` does not pass or gives other than 16 DONE cycles, or if run ``overflow`` gives no verdict or no drop in the walks. It failed with a monitor that waits for a state code that the sequencer never takes (``run done_slots: not 16 DONE cycles``). Its DONE cycles and slots equal those of R15's monitored copy line for line.
+``make done-slots`` builds the monitored copy of 1.4's bench under ``build/done_slots``: ECO 3's sources, the run ``done_slots`` of ``eco/monitor/done_slots_tb.patch``, the monitor ``eco/monitor/done_slot_monitor.sv`` bound into the bench, and a model of the clock gate written from its function. The bench that sign-off runs has none of them and reads nothing inside the design. Run ``done_slots`` repeats R15's cases ``atsc_work`` and ``p1_short`` with the FFT answer's latency raised by 0 to 7 cycles and prints a ``MON DONE`` line for each DONE cycle with its slot in the history's 8-cycle frame. Runs ``overflow`` and ``overflow_cont`` print a ``MON DROP`` line for each dropped sample with the sequencer's state, and the target shows those of the walks against the last record beside each trial's line. The target fails if a build or run fails, if run ``done_slots`` does not pass or gives other than 16 DONE cycles, or if run ``overflow`` or ``overflow_cont`` gives no verdict or no drop in the walks. It failed with a monitor that waits for a state code that the sequencer never takes (``run done_slots: not 16 DONE cycles``). Its DONE cycles and slots equal those of R15's monitored copy line for line.
 
 Not run or not checked:
 
-* A drop two or more cycles ahead of the last record's cycle is not tried with CONT, and no drop later than the first cycle of DETECT. Both are read from the RTL.
+* No drop later than the first cycle of DETECT is tried with CONT; that case is read from the RTL.
 * The cycle of each drop against the last record and the stall in DONE are read from the monitored copy of ``make done-slots``, not from the ports.
 
 Timing reports

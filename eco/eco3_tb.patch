@@ -1,6 +1,6 @@
 --- a/tb/prd_tb.sv
 +++ b/tb/prd_tb.sv
-@@ -1848,6 +1848,326 @@
+@@ -1848,6 +1848,376 @@
          fft_latency = FFT_LATENCY;
      endtask
  
@@ -162,19 +162,22 @@
 +                           walk, ahead, after));
 +    endtask
 +
-+    // Sample drop against the end of an acquisition with CTRL.CONT set, with the burst and the
-+    // latencies of the walks without CONT. Up to the DONE cycle CONT changes nothing, so each
-+    // latency puts the drop in the cycle that it takes in the walk of the same standard, whose
-+    // crossover fixes the latencies here. The P1 case is used for the cycles one at a time because
-+    // its acquisition is a third as long as the ATSC one, and ATSC for the stall held in DONE.
-+    // With CONT, run stays high after DONE, so a later drop falls in the DETECT that CONT starts.
-+    // The outcome of each cycle is the specification's (Errors and aborts): a drop that the
++    // Sample drop against the end of an acquisition with CTRL.CONT set (run overflow_cont), with
++    // the burst of the walks without CONT. Up to the DONE cycle CONT changes nothing, so a walk with
++    // CONT that lowers the latency one cycle per trial from the start of the walk without CONT of
++    // the same standard reports the drop ahead of the last record until its first trial that does
++    // not, whose drop is in the last record's cycle; the walk fails unless at least two trials come
++    // before that one, as the walk without CONT does. The P1 case takes the cycles after it one at
++    // a time because its acquisition is a third as long as the ATSC one, and ATSC the stall high in
++    // DONE. With CONT, run stays high after DONE, so a later drop falls in the DETECT that CONT
++    // starts. The outcome of each cycle is the specification's (Errors and aborts): a drop that the
 +    // sequencer sees up to its DONE cycle, in that cycle or waiting through a stall, ends the
 +    // acquisition as without CONT and is not counted, and one in DETECT ends the acquisition that
 +    // CONT has started, after the finished one has been counted. A trial whose outcome differs is
-+    // printed as a miss, and the run fails once the walks without CONT have run too.
++    // printed as a miss, and the run fails at its end.
 +    localparam int LAST_NEXT = 3;
 +
++    int cont_trials = 0;
 +    int cont_misses = 0;
 +    string cont_first_miss = "";
 +
@@ -187,13 +190,7 @@
 +        endcase
 +    endfunction
 +
-+    task automatic cont_drop_trial(input int latency, input bit hold, input int expected, input string place);
-+        logic [31:0] status;
-+        logic [31:0] ctrl;
-+        longint reference_cycle;
-+        int packets_before;
-+        int counted;
-+        int outcome;
++    function automatic string cont_trial_name(input int latency, input bit hold, input string place);
 +        string standard;
 +        string trial;
 +        standard = case_cfg[0][1] ? "P1" : "ATSC";
@@ -201,7 +198,31 @@
 +                          standard, latency);
 +        if (hold)
 +            trial = {trial, ", results held from BSYM 0"};
-+        trial = {trial, ", drop ", place, ")"};
++        return {trial, ", drop ", place, ")"};
++    endfunction
++
++    task automatic cont_judge(input string trial, input int outcome, input int expected);
++        cont_trials++;
++        if (outcome != expected) begin
++            $display("MISS %s: %s, but the specification gives: %s", trial, last_outcome_name(outcome),
++                     last_outcome_name(expected));
++            if (cont_misses == 0)
++                cont_first_miss = $sformatf("%s: %s, expected %s", trial, last_outcome_name(outcome),
++                                            last_outcome_name(expected));
++            cont_misses++;
++        end
++    endtask
++
++    // one acquisition with CONT and the burst, then, if asked, a clean one
++    task automatic cont_drop_trial(input int latency, input bit hold, input string place, input bit clean_after,
++                                   output int outcome);
++        logic [31:0] status;
++        logic [31:0] ctrl;
++        longint reference_cycle;
++        int packets_before;
++        int counted;
++        string trial;
++        trial = cont_trial_name(latency, hold, place);
 +
 +        // no error bit left from before
 +        apb_read(REG_STATUS, status);
@@ -264,31 +285,68 @@
 +        apb_write(REG_STATUS, 32'h1 << OVERFLOW);
 +        apb_check(REG_STATUS, 0, 32'h33);
 +        $display("%s: %s, STATUS %08h", trial, last_outcome_name(outcome), status);
-+        if (outcome != expected) begin
-+            $display("MISS %s: %s, but the specification gives: %s", trial, last_outcome_name(outcome),
-+                     last_outcome_name(expected));
-+            if (cont_misses == 0)
-+                cont_first_miss = $sformatf("%s: %s, expected %s", trial, last_outcome_name(outcome),
-+                                            last_outcome_name(expected));
-+            cont_misses++;
-+        end
 +        case_active = 1'b0;
 +        error_code = 0;
 +
 +        // the acquisition that follows, with CONT, runs clean: every record and FFT beat, no error
 +        // bit, counted, then detection armed again until the software abort
 +        fft_latency = SHORT_LATENCY;
-+        run_case();
++        if (clean_after)
++            run_case();
 +        case_cfg[0] = ctrl;
 +    endtask
 +
-+    // after_first is the latency at which the walk without CONT of the same standard first puts
-+    // the drop in the cycle of the last record
-+    task automatic cont_drop_sweep(input int after_first);
-+        cont_drop_trial(after_first + 1, 1'b0, LAST_AHEAD, "in the cycle before the last record's");
-+        cont_drop_trial(after_first, 1'b0, LAST_AFTER, "in the last record's cycle");
-+        cont_drop_trial(after_first - 1, 1'b0, LAST_AFTER, "in DONE");
-+        cont_drop_trial(after_first - 2, 1'b0, LAST_NEXT, "in the first cycle of DETECT");
++    task automatic cont_drop_walk(input int start, output int after_first);
++        int outcome;
++        int ahead;
++        string walk;
++        walk = case_cfg[0][1] ? "P1" : "ATSC";
++        walk = {"sample drop against the last record with CONT, ", walk, " walk"};
++        ahead = 0;
++        after_first = start;
++        for (int trial = 0; ; trial++) begin
++            if (trial == SWEEP_TRIALS_MAX)
++                fail($sformatf("%s: ERROR record 1 in place of the last record in each of %0d trials", walk, trial));
++            cont_drop_trial(after_first, 1'b0, "in the walk", 1'b0, outcome);
++            if (outcome != LAST_AHEAD) begin
++                fft_latency = SHORT_LATENCY;
++                run_case();
++                break;
++            end
++            ahead++;
++            after_first--;
++        end
++        if (ahead < 2)
++            fail($sformatf("%s: ERROR record 1 in place of the last record in %0d trials, expected at least 2", walk, ahead));
++        $display("%s: the drop is in the last record's cycle at the last FFT answer after %0d cycles", walk, after_first);
++        cont_judge(cont_trial_name(after_first, 1'b0, "in the last record's cycle"), outcome, LAST_AFTER);
++    endtask
++
++    task automatic run_overflow_cont();
++        int after_first;
++        int outcome;
++
++        // ATSC walk on noise_zero, then the drop in the cycle of BSYM 3 with the stall high in DONE
++        load_case("noise_zero");
++        load_reference_if_needed();
++        late_gap = LAST_LATE_GAP;
++        cont_drop_walk(LAST_LATENCY_ATSC, after_first);
++        cont_drop_trial(after_first, 1'b1, "in the cycle of BSYM 3, with the stall high in DONE", 1'b1, outcome);
++        cont_judge(cont_trial_name(after_first, 1'b1, "in the cycle of BSYM 3, with the stall high in DONE"), outcome, LAST_AFTER);
++        late_gap = 0;
++
++        // P1 walk on p1_short, then the drops in DONE and in the first cycle of DETECT
++        load_case("p1_short");
++        load_reference_if_needed();
++        cont_drop_walk(LAST_LATENCY_P1, after_first);
++        cont_drop_trial(after_first - 1, 1'b0, "in DONE", 1'b1, outcome);
++        cont_judge(cont_trial_name(after_first - 1, 1'b0, "in DONE"), outcome, LAST_AFTER);
++        cont_drop_trial(after_first - 2, 1'b0, "in the first cycle of DETECT", 1'b1, outcome);
++        cont_judge(cont_trial_name(after_first - 2, 1'b0, "in the first cycle of DETECT"), outcome, LAST_NEXT);
++        fft_latency = FFT_LATENCY;
++        if (cont_misses > 0)
++            fail($sformatf("%0d of %0d drops with CONT differ from the specification; first: %s", cont_misses,
++                           cont_trials, cont_first_miss));
 +    endtask
 +
 +    task automatic last_drop_sweep();
@@ -307,27 +365,19 @@
 +            if (outcome != LAST_AFTER)
 +                fail($sformatf("sample drop against the last record (ATSC, last FFT answer after %0d cycles, results held from BSYM 0): no ERROR record after BSYM 3", latency));
 +        end
-+
-+        // the drop in the cycle of BSYM 3 with the stall high in DONE, with CONT
-+        cont_drop_trial(after_first, 1'b1, LAST_AFTER, "in the cycle of BSYM 3, with the stall high in DONE");
 +        late_gap = 0;
 +
 +        // P1 walk on p1_short
 +        load_case("p1_short");
 +        load_reference_if_needed();
 +        last_drop_walk(LAST_LATENCY_P1, after_first);
-+
-+        // the cycle before the last record's, the last record's, DONE and the first of DETECT, with CONT
-+        cont_drop_sweep(after_first);
 +        fft_latency = FFT_LATENCY;
-+        if (cont_misses > 0)
-+            fail($sformatf("%0d of 5 drops with CONT differ from the specification; first: %s", cont_misses, cont_first_miss));
 +    endtask
 +
      // runs
  
      // both counts leave out stalled cycles, so a run with stalls gives the workload's figures
-@@ -2016,6 +2336,9 @@
+@@ -2016,6 +2386,9 @@
          abort_sweep(1'b1, OVERFLOW_START);
          open_gap = 0;
          fft_latency = FFT_LATENCY;
@@ -337,3 +387,43 @@
      endtask
  
      // fft_out_tready stays low for twice the bootstrap deadline of 518 samples after detection
+@@ -2468,7 +2841,7 @@
+             fail("no +test given");
+         case (test)
+             "workload", "stall", "overrun", "result_hold": first_case = "atsc_work";
+-            "overflow", "core_reset", "apb_reset", "apb_ref": first_case = "p1_short";
++            "overflow", "overflow_cont", "core_reset", "apb_reset", "apb_ref", "apb": first_case = "p1_short";
+             "p1_sweep", "atsc_offset", "noise", "fullscale": first_case = test;
+             default: fail($sformatf("unknown test %s", test));
+         endcase
+@@ -2489,10 +2862,15 @@
+             "stall": run_stall();
+             "result_hold": run_result_hold();
+             "overflow": run_overflow();
++            "overflow_cont": run_overflow_cont();
+             "overrun": run_overrun();
+             "core_reset": run_core_reset();
+             "apb_reset": run_apb_reset();
+             "apb_ref": run_apb_ref();
++            "apb": begin
++                run_apb_ref();
++                run_apb_reset();
++            end
+             "atsc_offset": run_atsc_offset();
+             "noise": begin
+                 run_case();
+--- a/design.json
++++ b/design.json
+@@ -69,10 +69,10 @@
+       "+test=stall",
+       "+test=result_hold",
+       "+test=overflow",
++      "+test=overflow_cont",
+       "+test=overrun",
+       "+test=core_reset",
+-      "+test=apb_reset",
+-      "+test=apb_ref",
++      "+test=apb",
+       "+test=p1_sweep",
+       "+test=atsc_offset",
+       "+test=noise",

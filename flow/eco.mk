@@ -170,14 +170,17 @@ $(1)-views-doc:
 endef
 
 # ECO 1, release 1.2, on the final database of 1.1
+# Its sign-off's bench takes eco/eco1_tb_runs.patch after 1.2's patches, and the later ECOs
+# start from 1.2's patches without it.
 ECO := build/eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RELEASE_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(ECO_RELEASE_PATCHES) eco/eco1_tb_runs.patch
 ECO_PICTURE := runs/r12_eco1_cells.png
 $(eval $(call eco_flow,eco1,ECO,eco,FLOW,))
 
 # ECO 2, release 1.3, on the final database of 1.2
 ECO2 := build/eco2
-ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
+ECO2_PATCHES := $(ECO_RELEASE_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
 ECO2_PICTURE := runs/r14_eco2_cells.png
 $(eval $(call eco_flow,eco2,ECO2,eco2,ECO_FLOW,eco1))
 
@@ -197,11 +200,12 @@ $(eval $(call eco_flow,eco3,ECO3,eco3,ECO2_FLOW,eco2))
 # (eco/monitor/done_slots_tb.patch) and the monitor eco/monitor/done_slot_monitor.sv, which is
 # bound into the bench and reads the sequencer's state, the history's slot and the FIFO. Run
 # done_slots repeats R15's cases atsc_work and p1_short with the FFT answer's latency raised by
-# 0 to 7 cycles and gives the slot of each DONE cycle in the history's 8-cycle frame. Run overflow
-# gives the cycle and the sequencer's state of each drop in the walks against the last record.
-# The bench that sign-off runs has neither. The target fails when a build or a run fails, when
-# run done_slots does not end with BENCH PASS or gives other than 16 DONE cycles, and when run
-# overflow gives no verdict or no drop in a walk; the verdict of run overflow is printed as it is.
+# 0 to 7 cycles and gives the slot of each DONE cycle in the history's 8-cycle frame. Runs
+# overflow and overflow_cont give the cycle and the sequencer's state of each drop in the walks
+# against the last record, without and with CONT. The bench that sign-off runs has neither. The
+# target fails when a build or a run fails, when run done_slots does not end with BENCH PASS or
+# gives other than 16 DONE cycles, and when run overflow or overflow_cont gives no verdict or no
+# drop in a walk; the verdicts of those two runs are printed as they are.
 VERILATOR ?= verilator
 DONE_SLOTS := build/done_slots
 DONE_SLOTS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -223,7 +227,7 @@ done-slots: eco3-source
 	        | sed 's|$(ECO3_SRC)/|$(DONE_SLOTS)/src/|g') \
 	    $(DONE_SLOTS)/src/tb/prd_tb.sv $(DONE_SLOTS_MONITOR) \
 	    > $(DONE_SLOTS)/build.log 2>&1 || { tail -20 $(DONE_SLOTS)/build.log; exit 1; }
-	for run in done_slots overflow; do \
+	for run in done_slots overflow overflow_cont; do \
 	    timeout 600 $(DONE_SLOTS)/obj/bench +verilator+seed+1 +test=$$run +period_ns=8.51 > $(DONE_SLOTS)/$$run.log 2>&1 \
 	        || grep -q "^BENCH FAIL" $(DONE_SLOTS)/$$run.log || { tail -5 $(DONE_SLOTS)/$$run.log; echo "run $$run did not finish"; exit 1; }; \
 	done
@@ -231,7 +235,9 @@ done-slots: eco3-source
 	grep -E "^BENCH (PASS|FAIL)" $(DONE_SLOTS)/done_slots.log | tail -1 | tee -a $(DONE_SLOTS)/done_slots.txt
 	test "$$(grep -c '^MON DONE' $(DONE_SLOTS)/done_slots.log)" = 16 || { echo "run done_slots: not 16 DONE cycles"; exit 1; }
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(DONE_SLOTS)/done_slots.log | tail -1)" = "BENCH PASS" || { echo "run done_slots did not pass"; exit 1; }
-	awk '/^MON /{held = held $$0 "\n"; next} /^sample drop against the last record|^MISS |^BENCH (PASS|FAIL)/{printf "%s", held; print; held = ""; next} {held = ""}' \
-	    $(DONE_SLOTS)/overflow.log | tee $(DONE_SLOTS)/overflow.txt
-	grep -q "^MON DROP" $(DONE_SLOTS)/overflow.txt || { echo "run overflow: no drop in the walks against the last record"; exit 1; }
-	grep -qE "^BENCH (PASS|FAIL)" $(DONE_SLOTS)/overflow.txt || { echo "run overflow gave no verdict"; exit 1; }
+	for run in overflow overflow_cont; do \
+	    awk '/^MON /{held = held $$0 "\n"; next} /^sample drop against the last record|^MISS |^BENCH (PASS|FAIL)/{printf "%s", held; print; held = ""; next} {held = ""}' \
+	        $(DONE_SLOTS)/$$run.log | tee $(DONE_SLOTS)/$$run.txt; \
+	    grep -q "^MON DROP" $(DONE_SLOTS)/$$run.txt || { echo "run $$run: no drop in the walks against the last record"; exit 1; }; \
+	    grep -qE "^BENCH (PASS|FAIL)" $(DONE_SLOTS)/$$run.txt || { echo "run $$run gave no verdict"; exit 1; }; \
+	done

@@ -2,16 +2,16 @@
 # copy under build/done_slots, and is not part of the bench that sign-off runs.
 --- a/tb/prd_tb.sv
 +++ b/tb/prd_tb.sv
-@@ -2790,7 +2790,7 @@
+@@ -2840,7 +2840,7 @@
          if (!$value$plusargs("test=%s", test))
              fail("no +test given");
          case (test)
 -            "workload", "stall", "overrun", "result_hold": first_case = "atsc_work";
 +            "workload", "stall", "overrun", "result_hold", "done_slots": first_case = "atsc_work";
-             "overflow", "core_reset", "apb_reset", "apb_ref": first_case = "p1_short";
+             "overflow", "overflow_cont", "core_reset", "apb_reset", "apb_ref", "apb": first_case = "p1_short";
              "p1_sweep", "atsc_offset", "noise", "fullscale": first_case = test;
              default: fail($sformatf("unknown test %s", test));
-@@ -2826,6 +2826,19 @@
+@@ -2881,6 +2881,19 @@
                  run_case();
                  run_restart_after_cont();
              end

@@ -12,8 +12,8 @@
 
 * Closed: the specification, model, RTL at six lanes and testbench; constraints of both modes; the flow from synthesis to GDS with its ECO stages; in the release runs of 1.1 to 1.4, every `signoff` check but the mutants, with timing, power, area, IR drop, DRC and LVS met; the ECOs of 1.2, 1.3 and 1.4 within their frozen goals; the defect of 1.2 that R13 found, repaired in 1.3; the sample drop at the end of an acquisition (a drop in the DONE cycle set STATUS.OVERFLOW with no ERROR record in 1.1 to 1.3), reached from the ports in R15 and repaired in 1.4, whose walk in run `overflow` fails on 1.3; the environment check of the build; the rebuild of 1.4 by one `make signoff` from a clean clone, byte-equal to R15, with its memory measured (R16); the DONE slot figures of R15, now made by `make done-slots`.
 * Open: the mutants (`signoff/pending`), whose five survivors do not show at the ports in any run the bench can afford.
-* Open, kept as released: 1.2's defect, under `prd_eco1`'s rows in `signoff/pending`, and 1.3's, which `prd_eco2`'s checks do not see because R15's walk is in `eco/eco3_tb.patch` only (specification, Errors and aborts).
-* Open, kept as released: 1.4's defect found by R16. With CTRL.CONT set, a sample dropped in DONE, or in the last record's cycle while a stall holds DONE, lets ACQ_COUNT count the acquisition, where the specification does not count it; the records, OVERFLOW and CTRL are as specified. Five trials with CONT in run `overflow` test it from the ports, two of them fail on 1.4 and on releases 1.1 to 1.3, and `prd_eco3`'s rows in `signoff/pending` list it (specification, Errors and aborts). It is not repaired.
+* Open, kept as released: 1.2's defect, which fails run `overrun_walk` of `prd_eco1` (a walk of 1.2's bench in a run of its own, `eco/eco1_tb_runs.patch`), under `prd_eco1`'s rows in `signoff/pending`; while that run fails, coverage and mutants are unmeasured for 1.2. 1.3's defect, which `prd_eco2`'s checks do not see because R15's walk is in `eco/eco3_tb.patch` only (specification, Errors and aborts).
+* Open, kept as released: 1.4's defect found by R16. With CTRL.CONT set, a sample dropped in DONE, or in the last record's cycle while the result term of the stall is high in DONE, lets ACQ_COUNT count the acquisition, where the specification does not count it; the records, OVERFLOW and CTRL are as specified. Run `overflow_cont` of 1.4's bench holds the trials with CONT and fails on 1.4, and `prd_eco3`'s rows in `signoff/pending` list that run alone (specification, Errors and aborts). While it fails, coverage and mutants are unmeasured for 1.4. It is not repaired.
 * Open in the flow: two weaknesses of the ECO stage's timing reading and detailed route, and an unsettled choice of adders in synthesis ([doc/releases.rst](doc/releases.rst), release 1.1). The ECO plan's random words can miss a changed register, so ECO 3's plan proves the sequencer's registers by SAT; ECO 1's and ECO 2's rest on sign-off's `equiv` check, which passed.
 
 ## Targets and results
@@ -75,7 +75,7 @@ Machine: `make signoff` of 1.4 ran on 15 cores and 48 GB without swap in 3 hours
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of release 1.1, one module a file |
-| eco/ | ECO 1 (release 1.2, `rtl.patch`, `tb.patch`), ECO 2 (release 1.3, `eco2_rtl.patch`, `eco2_tb.patch`) and ECO 3 (release 1.4, `eco3_rtl.patch`, `eco3_tb.patch`): patches to the RTL and the testbench, applied in that order; `eco/monitor/`, the monitored bench of `make done-slots` |
+| eco/ | ECO 1 (release 1.2, `rtl.patch`, `tb.patch`, and `eco1_tb_runs.patch`, which puts 1.2's bench in the runs of `prd_eco1`), ECO 2 (release 1.3, `eco2_rtl.patch`, `eco2_tb.patch`) and ECO 3 (release 1.4, `eco3_rtl.patch`, `eco3_tb.patch`): patches to the RTL and the testbench, applied in that order; `eco/monitor/`, the monitored bench of `make done-slots` |
 | tb/ | top-level testbench `prd_tb` and the four-state check bench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test cases |
