@@ -493,3 +493,12 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC and LVS clean
      - 1,102,214
+   * - :doc:`r17_failing_runs`
+     - 65baf40
+     - ECOs 1 to 3 rebuilt, every database byte-equal to R16's; the failing trials of 1.2 and 1.4 in runs ``overrun_walk`` and ``overflow_cont`` of their own, while runs ``overrun`` and ``overflow`` pass in RTL and gatesim
+     -
+     -
+     -
+     -
+     - not run
+     - as R16

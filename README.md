@@ -39,11 +39,11 @@ Each column is the release run of its release, for 1.0, for 1.1, whose layout th
 | Clock insertion, mean / skew | as short as the floorplan allows | 2.05 / 0.49 ns | 2.36 / 0.86 ns | 2.361 / 0.853 ns | `make clock-report` |
 | Clock slew / port register skew | 150 ps / 0.5 ns | 104.2 ps / 0.232 ns | 114.0 ps / 0.118 ns | 113.99 ps / 0.116 ns | `signoff` clocks |
 | Electrical, crossings | met, pass | met, pass | met, pass | met, pass | `signoff` electrical, crossings |
-| Netlist against RTL | equal | pass | pass | rtl and equiv pass; gatesim 24 of 24 in R15, 22 of 24 in R16 (run `overflow` fails on the defect with CONT on both netlists, as in RTL) | `signoff` rtl, equiv, gatesim |
+| Netlist against RTL | equal | pass | pass | rtl and equiv pass; gatesim 24 of 24 in R15; 22 of 24 in R17, where run `overflow_cont` fails on the defect with CONT on both netlists, as in RTL, and run `overflow` passes | `signoff` rtl, equiv, gatesim |
 | Static IR drop | 2% | 0.097% | 0.0965% | 0.0965% | `signoff` ir |
 | DRC, LVS | clean | clean | clean | clean | `signoff` drc, lvs |
-| Coverage | 90% lines and branches | 99.06% / 97.37% | the same | 99.07% / 97.46% (R15); cannot run in R16 while run `overflow` fails | `signoff` coverage |
-| Mutants | 26 of 30 | 25 of 30, open | 25 of 30, open | 25 of 30, open (R15); cannot run in R16 | `signoff` mutants |
+| Coverage | 90% lines and branches | 99.06% / 97.37% | the same | 99.07% / 97.46% (R15, before the trials with CONT); unmeasured since, while run `overflow_cont` fails (R17) | `signoff` coverage |
+| Mutants | 26 of 30 | 25 of 30, open | 25 of 30, open | 25 of 30, open (R15, before the trials with CONT); unmeasured since, while run `overflow_cont` fails (R17) | `signoff` mutants |
 
 ECO 3 (release 1.4) against 1.3's final database, `signoff` frozen (R15): 59 cells added (goal at most 175), 28 removed (59), 3 resized (59), 0 moved (0), 214 nets rerouted (390); the repair also placed two antenna diodes, which the figure does not count. The figures of releases 1.2 and 1.3, and their ECOs' frozen figures, are in [doc/releases.rst](doc/releases.rst). The 1.4 column's logic cells are those of the patched synthesis; its layout keeps 1.3's cells but 28 and adds 59. R16 rebuilt the same databases, so its timing, power, area, IR drop, DRC and LVS are R15's.
 
