@@ -137,45 +137,55 @@ scan-shift-test: $(FLOW)/place.odb
 early: $(FLOW)/place.odb
 	$(SIGNOFF) run signoff/prd.toml --early $(FLOW)/place.odb
 
-# full sign-off from a clean checkout: the flow to GDS, the project's own checks (floorplan
-# targets on the placed database, scan shift through every chain of the newest database, the
-# four-state check, the stall and clock reports), the hand-off views, then every check of
-# signoff in both modes, recorded in runs/signoff.csv. The three ECOs are built in turn beside
-# 1.1's checks, their log in build/eco3/eco_make.log, and their own checks and sign-offs then run
-# two at a time (prd_eco1 beside prd_eco3, then prd_eco2), or one at a time with
+# full sign-off from a clean checkout: the flow to 1.1's GDS, the
+# project's own checks (floorplan targets on the placed database, scan shift through every chain
+# of the newest database, the four-state check, the stall and clock reports), 1.1's hand-off
+# views and every check of signoff in both modes for prd, beside them the four ECOs in turn
+# (their log in build/eco4/eco_make.log), and then ECO 4's own checks, views and sign-off, which
+# is release 1.5's, and then make signoff-earlier. prd and prd_eco4 record their figures in
+# runs/signoff.csv. One sign-off at -j 8 took up to 23 GB in R16 (prd), beside the ECO flows' few
+# GB. Every part runs even when an earlier one fails, and the target fails if any did.
+# make signoff-earlier signs off releases 1.2, 1.3 and 1.4 on the same build, two at a time
+# (prd_eco1 beside prd_eco3 at -j 5, then prd_eco2 at -j 8), or one at a time with
 # ECO_SIGNOFF_TOGETHER=no. Three sign-offs side by side at -j 5 ran out of the machine's 48 GB in
 # R15: the kernel's report at the kill listed about 16 GB under each sign-off (a python3 process
 # of about 7 GB, klayout and magic DRC and LVS processes of 1 to 3 GB each, and openroad). Two
-# at -j 5 therefore need about 32 GB, and ECO_SIGNOFF_JOBS stays at 5 for that reason; R16 gives
-# the peaks measured at these counts. Only prd_eco3 records its figures, so that no two --record
-# runs overlap. The rows of prd_eco1 and prd_eco2 stay those of releases 1.2 and 1.3, whose
-# databases this build gives again byte for byte. Every part runs even when an earlier one
-# fails, and the target fails if any did.
+# at -j 5 took 36.9 GB at their peak in R16. None of them records its figures, so that no two
+# --record runs overlap; their rows of runs/signoff.csv stay those of their releases, whose
+# databases this build gives again byte for byte.
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 5
 ECO_SIGNOFF_TOGETHER ?= yes
 
-.PHONY: signoff
+.PHONY: signoff signoff-earlier
 signoff: finish
-	status=0; mkdir -p $(ECO3); \
-	$(MAKE) eco3 > $(ECO3)/eco_make.log 2>&1 & eco=$$!; \
+	status=0; mkdir -p $(ECO4); \
+	$(MAKE) eco4 > $(ECO4)/eco_make.log 2>&1 & eco=$$!; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$eco || { echo "an ECO failed, see $(ECO3)/eco_make.log"; status=1; }; \
-	tail -60 $(ECO3)/eco_make.log; \
+	wait $$eco || { echo "an ECO failed, see $(ECO4)/eco_make.log"; status=1; }; \
+	tail -60 $(ECO4)/eco_make.log; \
+	$(MAKE) eco4-signoff-run SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) views-sdc-test VIEWS_DB=$(ECO4_DB) VIEWS=$(ECO4_VIEWS) || status=1; \
+	$(MAKE) signoff-earlier || status=1; \
+	exit $$status
+
+signoff-earlier: eco4
+	status=0; \
 	if [ "$(ECO_SIGNOFF_TOGETHER)" = yes ]; then \
 	    $(MAKE) eco1-signoff-run ECO1_RECORD= SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(ECO)/eco1_signoff.log 2>&1 & eco1=$$!; \
 	else \
 	    $(MAKE) eco1-signoff-run ECO1_RECORD= SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(ECO)/eco1_signoff.log 2>&1 || status=1; eco1=; \
 	fi; \
-	$(MAKE) eco3-signoff-run SIGNOFF_JOBS=$(if $(filter yes,$(ECO_SIGNOFF_TOGETHER)),$(ECO_SIGNOFF_JOBS),$(SIGNOFF_JOBS)) || status=1; \
+	$(MAKE) eco3-signoff-run ECO3_RECORD= SIGNOFF_JOBS=$(if $(filter yes,$(ECO_SIGNOFF_TOGETHER)),$(ECO_SIGNOFF_JOBS),$(SIGNOFF_JOBS)) \
+	    > $(ECO3)/eco3_signoff.log 2>&1 || status=1; \
 	if [ -n "$$eco1" ]; then wait $$eco1 || status=1; fi; \
 	$(MAKE) eco2-signoff-run ECO2_RECORD= SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(ECO2)/eco2_signoff.log 2>&1 || status=1; \
-	cat $(ECO)/eco1_signoff.log $(ECO2)/eco2_signoff.log; \
+	cat $(ECO)/eco1_signoff.log $(ECO3)/eco3_signoff.log $(ECO2)/eco2_signoff.log; \
 	exit $$status
 
 # continuous integration, through global placement
@@ -194,7 +204,7 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff eco3-rtl-signoff done-slots xcheck ci-flow scan-shift scan-shift-test
+ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff eco3-rtl-signoff eco4-rtl-signoff done-slots xcheck ci-flow scan-shift scan-shift-test
 
 # the check of the environment, seen to stop make with each variable unset or wrong
 .PHONY: env-check-test

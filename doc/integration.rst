@@ -29,7 +29,9 @@ Views
    * - ``prd_slow.spef``, ``prd_typ.spef``, ``prd_fast.spef``
      - parasitics of the final layout at the three RC corners
    * - ``prd.sdc``
-     - clocks and port budgets of the functional mode
+     - clocks and port budgets of the functional mode, for a run with the timing models
+   * - ``prd_flat.sdc``
+     - for a flat timing run of ``prd.v`` with the SPEF: the clocks and port budgets of ``prd.sdc``, the reset pins' zero input delays and the block's exceptions, each after its reason
 
 The abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole outline (``write_abstract_lef -bloat_occupied_layers``). The top has no routing to do over the block, and an obstruction traced from the routed shapes would leave the gaps between the block's wires open to the top's router and would change with every routing run. The bloated abstract depends only on the outline, the pins and the straps. Pins stay reachable from the block edge, and the supply pins from TopMetal2, which carries no obstruction.
 
@@ -37,7 +39,9 @@ Each timing model is written in an OpenROAD session that has only its own corner
 
 Parasitics are extracted once with the kit's OpenRCX rules at nominal RC, with each cut layer at the technology LEF's resistance. The slow and fast files are that extraction with its capacitance unit rated at 1.12 and 0.88. A flat timing run reads them with ``read_spef -path`` and the block's instance name.
 
-``make views`` reads every view back before it ends: the abstract in OpenROAD beside the kit's technology LEF, each model in OpenSTA and in Yosys (``read_liberty -lib``), and ``prd.sdc`` in OpenSTA on ``prd.v``. It fails if the models and the abstract differ in pins, if a supply strap is missing from the abstract, or if any clock-to-output value is not ordered fast, typical, slow.
+``make views`` reads every view back before it ends: the abstract in OpenROAD beside the kit's technology LEF, each model in OpenSTA and in Yosys (``read_liberty -lib``), and ``prd.sdc`` and ``prd_flat.sdc`` in OpenSTA on ``prd.v``. It fails if the models and the abstract differ in pins, if a supply strap is missing from the abstract, if any clock-to-output value is not ordered fast, typical, slow, or if the exceptions that OpenSTA writes back from ``prd_flat.sdc`` (``write_sdc``) differ from those of ``constraints/prd_func.sdc``. ``make views-sdc-test`` repeats the last check on copies of ``prd_flat.sdc`` that each lack one exception, and fails unless every copy fails.
+
+The block's exceptions are those of its functional constraints. ``apb_clk`` and ``core_clk`` are asynchronous, and every path between them is bounded to 8.51 ns in each direction with the clock latencies left out, because the data crosses the register bridge held by its four-phase handshake and one ``core_clk`` period lets it settle before the synchronized request or acknowledge captures it. Hold is not checked across the bridge. ``core_rst_n`` and ``apb_rst_n`` are bounded to 2 ns to the first stage of their synchronizers, with no hold check, and ``scan_en`` and ``test_mode`` are held at 0. A flat run at the chip top must keep the 8.51 ns bound on the block's crossing paths: declaring the two clocks asynchronous (``set_clock_groups -asynchronous``) alone would drop it, and with it the settling time on which the held data relies. ``prd_flat.sdc`` names the block's ports and clocks. At the top its clock-to-clock exceptions must be limited to the block's instances (``-from`` and ``-to`` its cells), and the port objects must become the block's pins.
 
 Pins
 ====

@@ -255,7 +255,9 @@ Where requests meet
    * - Sample dropped in the cycle in which the last record is produced or in the next one (sequencer state DONE), without CTRL.CONT
      - every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``. OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared (run ``overflow``). **Known defect of releases 1.1 to 1.3, repaired in release 1.4**: a drop in DONE, or one in the last record's cycle while the result term of the stall holds DONE, gives every record and no ERROR record, sets OVERFLOW and counts the acquisition
    * - Sample dropped in the cycle in which the last record is produced, in DONE, or later, with CTRL.CONT
-     - a drop in the last record's cycle or in DONE: every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``, OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared with STD and CONT kept. A drop in the DETECT that CONT starts: the same, but ACQ_COUNT counts the finished acquisition, and the ERROR record ends the new one (run ``overflow_cont``). **Known defect of releases 1.1 to 1.4, not repaired**: a drop in DONE, or one in the last record's cycle while the result term of the stall holds DONE, is taken in DETECT, so ACQ_COUNT counts the acquisition; the records, OVERFLOW and CTRL are as above
+     - a drop in the last record's cycle or in DONE: every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``, OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared with STD and CONT kept. A drop in the DETECT that CONT starts: the same, but ACQ_COUNT counts the finished acquisition, and the ERROR record ends the new one (run ``overflow_cont``). **Known defect of releases 1.1 to 1.4, repaired in release 1.5**: a drop in DONE, or one in the last record's cycle while the result term of the stall is high in DONE, is taken in DETECT, so ACQ_COUNT counts the acquisition; the records, OVERFLOW and CTRL are as above
+   * - Flush answer (``fft_in_tuser`` 31) arriving outside the flush wait, after a second core reset while the first flush was owed
+     - the first flush answer ends the flush wait and FLUSHING falls. The second is discarded in every mode, neither a bin nor the end of a frame, and the acquisition takes only its own frame's bins (run ``core_reset``). **Known defect of releases 1.1 to 1.4, repaired in release 1.5**: in forward or inverse mode the second answer is taken as the frame's first bin with ``fft_in_tlast``, so the frame ends on it and the offset search runs on it
    * - fft_out_tready held low past the history deadline
      - ERROR record 2, OVERRUN set, the frame is finished with zero beats, acquisition aborted
    * - Core reset during a bridge transfer

@@ -154,7 +154,7 @@ Every transform is one frame on the FFT output stream and one frame back on the 
      - flush
      - 1
 
-The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The longest gap between two bins inside a frame is 32 cycles.
+The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The detector takes a beat with exponent 31 as a flush answer in every mode: in the flush wait it ends the wait, and at any other time it answers an earlier flush and is discarded, neither a bin nor the end of a frame (release 1.5; releases 1.1 to 1.4 take it as a bin and as the end of the frame in forward and inverse mode). The longest gap between two bins inside a frame is 32 cycles.
 
 FFT transmit
 ------------
@@ -364,37 +364,37 @@ In every case the next acquisition starts clean, because the FIFO is emptied whi
 
 With ``CTRL.CONT`` set, ``run`` stays high through DONE and the sequencer returns from DONE to DETECT with detection armed, so a sample can also be dropped after DONE. A drop then has the outcome it has without ``CTRL.CONT`` up to and including the DONE cycle: a drop that the sequencer sees by DONE, in its own cycle or waiting there through a stall, ends that acquisition with ERROR record 1 and leaves it uncounted. A drop in DETECT belongs to the acquisition that ``CTRL.CONT`` has started. The finished acquisition has then been counted, and ERROR record 1 ends the new one in a packet of its own, since the new one has produced no record. In every case ``STATUS.OVERFLOW`` is set alone, ``CTRL.ENABLE`` is cleared with STD and CONT kept, and the acquisition that software starts next runs clean. The reason is the one for which the DONE branch reads ``overflow_seen`` in stalled cycles. ACQ_COUNT beside the result stream then follows one rule in both modes, and ``res_tready`` never changes what a drop does.
 
-Release 1.4 does not meet this with ``CTRL.CONT``, which is a known defect. Its DONE branch takes the drop only without ``CTRL.CONT``. With it, the branch pulses ``acq_done`` and returns to DETECT, and the drop is taken there as an abort once it is reported. Releases 1.1 to 1.3 behave the same with ``CTRL.CONT``, because their DONE branch with CONT is that of 1.4. With ``CTRL.CONT`` set a drop has these outcomes, by its cycle:
+Releases 1.1 to 1.4 do not meet this with ``CTRL.CONT``: their DONE branch takes the drop only without CONT, and with it pulses ``acq_done`` and returns to DETECT, where the drop is taken as an abort once it is reported, so ACQ_COUNT counts the acquisition. Release 1.5 tests ``overflow_seen`` before ``ctrl_cont`` in the DONE branch and pulses ``acq_done`` only without a drop. With ``CTRL.CONT`` set a drop has these outcomes, by its cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Drop, with ``CTRL.CONT``
-     - Specification
+     - Outcome (release 1.5)
      - Releases 1.1 to 1.4
    * - two or more cycles before the last record's cycle, or in the cycle before it
      - the abort comes first and the last record is not produced. ERROR record 1 closes the packet with ``res_tlast``, ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
      - the same
    * - in the last record's cycle
      - every record, the last with ``res_tlast``, then ERROR record 1 in a packet of its own. ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
-     - the same, unless a stall holds DONE (row after next)
+     - the same, unless the result term of the stall is high in DONE (row after next)
    * - in DONE
      - as in the last record's cycle
-     - **defect**: every record, then ERROR record 1 alone and ``STATUS.OVERFLOW``, but ACQ_COUNT counts the acquisition
-   * - in the last record's cycle, with the result term of the stall holding DONE
+     - every record, then ERROR record 1 alone and ``STATUS.OVERFLOW``, but ACQ_COUNT counts the acquisition
+   * - in the last record's cycle, with the result term of the stall high in DONE
      - as in the last record's cycle. The report is given once ``res_tready`` rises
-     - **defect**: as a drop in DONE
+     - as a drop in DONE
    * - in DETECT, from its first cycle
      - every record, ACQ_COUNT counts the acquisition, then ERROR record 1 alone, which ends the acquisition that ``CTRL.CONT`` started. ``STATUS.OVERFLOW`` alone, ``CTRL.ENABLE`` cleared
      - the same
 
-Run ``overflow_cont`` tests the rows with ``CTRL.CONT`` from the ports (verification document, Release 1.4, Walk with CONT): in each standard a walk that puts the drop two cycles and one cycle before the last record's and in it, then in ATSC the drop in the last record's cycle with the stall high in DONE, and in T2 the drops in DONE and in the first cycle of DETECT. The trials of the DONE row and of the stalled row fail on 1.4's RTL and netlists, and are listed in ``signoff/pending`` under ``prd_eco3``. The repair, which 1.4 does not make, is a DONE branch that tests ``overflow_seen`` before ``ctrl_cont`` and pulses ``acq_done`` only without it.
+Run ``overflow_cont`` tests the rows with ``CTRL.CONT`` from the ports (verification document, Walk with CONT): in each standard a walk that puts the drop two cycles and one cycle before the last record's and in it, then in ATSC the drop in the last record's cycle with the stall high in DONE, and in T2 the drops in DONE and in the first cycle of DETECT. On 1.4's RTL and netlists the trials of the DONE row and of the stalled row fail, and they are listed in ``signoff/pending`` under ``prd_eco3``.
 
 Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall holds DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
 
 Releases 1.1 to 1.3 therefore set ``STATUS.OVERFLOW`` with no ERROR record for a drop in DONE. Release 1.4 changes only this, in the DONE branch of the sequencer. Without ``CTRL.CONT`` and with ``overflow_seen`` high, the sequencer goes to ABORT with ``u_seq.failed`` set and RECORD_OVERFLOW as the record kind, and ``acq_done`` is not pulsed. The drop then has the outcome that a drop one cycle earlier already had. Leaving ``STATUS.OVERFLOW`` clear for a sample that the acquisition no longer needed would take a new signal from the sequencer to the FIFO, would still have to cancel a report that waits through a stall, and would change the outcome in the last record's cycle as well, so it is the larger change. The branch reads ``overflow_seen`` in stalled cycles too, because DONE lasts one cycle either way. ``arm``, ``rx_mode`` and ``cancelled`` already hold their abort values in DONE, so the branch leaves them, and the sequence from ABORT on is that of every abort.
 
-After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer (``STATUS.FLUSHING``).
+After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine cannot start before that answer: ``STATUS.FLUSHING`` is high from the reset until the first flush answer that arrives after the flush frame has been sent. When a second core reset comes while the answer to the first flush is owed, the first answer ends the wait, since the engine gives it after the output of every earlier frame and no frame is sent during the wait; the second answer then arrives later and is discarded (FFT link).
 
 Stall
 =====

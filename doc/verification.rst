@@ -335,6 +335,18 @@ Not run or not checked:
 * No drop later than the first cycle of DETECT is tried with CONT; that case is read from the RTL.
 * The cycle of each drop against the last record and the stall in DONE are read from the monitored copy of ``make done-slots``, not from the ports.
 
+Release 1.5
+===========
+
+The testbench of 1.5 is that of 1.4 with ``eco/eco4_tb.patch`` applied after ``eco/eco3_tb.patch``, and its RTL is that of 1.4 with ``eco/eco4_rtl.patch`` applied after ``eco/eco3_rtl.patch``. ``make eco4-source`` writes them to ``build/eco4/src``. Run ``overflow_cont`` is the test of the repair with CTRL.CONT, and passes on 1.5 with the specification's outcome in each of its five judged trials. The patch adds one trial to run ``core_reset``, before its last full case.
+
+Two flushes outstanding
+-----------------------
+
+The FFT engine model holds every flush answer that it takes while the trial asks, until the trial gives it a time. A core reset sends the first flush frame, and 500 cycles after that frame a second core reset sends the second, with the first still unanswered. STATUS.FLUSHING must read high with both answers owed. The first answer is then given, and once the engine is idle only the second may be owed. A ``p1_short`` acquisition starts, the second answer is given when 100 beats of its forward frame have been sent, and the frame's own bins follow it. Every FFT output beat, record, ACQ_COUNT and LAST_METRIC must be the case's.
+
+On 1.4's RTL the trial fails with the OFFSET record of a frame that ended on the flush answer: ``BENCH FAIL result record 1: expected 00300000d55b56fff9, got 00300000000000ffc0``. It fails the same with only the sequencer repaired, and passes with the FFT receiver's repair alone (R18, on copies of the sources outside the repository).
+
 Timing reports
 ==============
 

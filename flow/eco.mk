@@ -65,6 +65,7 @@ $$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.v $$($(2)_FLOW)/p
 	@mkdir -p $$($(2)_FLOW)/reports
 	$$(PYTHON) flow/eco_plan.py --prefix $(1) --routed $$($(4))/final.v --new $$($(2)_FLOW)/prd_synth.v --liberty $$(ECO_LIBERTY) $(backslash)
 	$(if $($(2)_PROVE),    --prove $$($(2)_PROVE) $(backslash)
+	)$(if $($(2)_SCAN_TO_BUFFER),    --scan-to-buffer $(backslash)
 	)    --tcl $$@.new --report $$($(2)_FLOW)/reports/$(1)_plan.txt > $$($(2)_FLOW)/logs/$(1)_plan.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_plan.log; exit 1; }
 	@mv $$@.new $$@
@@ -87,7 +88,7 @@ $(1)-route: $(1)-plan
 $$($(2)_FLOW)/eco.odb: $$(call $(3)_stamp,$$($(2)_FLOW)/route.odb flow/eco_extract.tcl flow/eco_repair.tcl $$(FLOW_COMMON) $$(SDC_FILES))
 	PRD_BUILD=$$($(2)_FLOW) $$(OPENROAD) flow/eco_extract.tcl > $$($(2)_FLOW)/logs/eco_extract.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/eco_extract.log; exit 1; }
-	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) $$(OPENROAD) flow/eco_repair.tcl > $$($(2)_FLOW)/logs/$(1)_repair.log 2>&1 $(backslash)
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) $(if $($(2)_BUFFER),PRD_ECO_BUFFER=1 )$$(OPENROAD) flow/eco_repair.tcl > $$($(2)_FLOW)/logs/$(1)_repair.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_repair.log; exit 1; }
 	@cat $$($(2)_FLOW)/reports/$(1)_before_summary.txt $$($(2)_FLOW)/reports/eco_summary.txt
 
@@ -194,6 +195,22 @@ ECO3_PICTURE := runs/r15_eco3_cells.png
 # unchanged.
 ECO3_PROVE := '^register (u_seq\.|(acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles)(\[[0-9]+\])?/)'
 $(eval $(call eco_flow,eco3,ECO3,eco3,ECO2_FLOW,eco2))
+
+# ECO 4, release 1.5, on the final database of 1.4
+ECO4 := build/eco4
+ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4_rtl.patch eco/eco4_tb.patch
+ECO4_PICTURE := runs/r18_eco4_cells.png
+
+# As in ECO 3, every register of the sequencer is proved by SAT, and so is every register of
+# the FFT receiver, whose changed terms are met only by an exact exponent.
+# u_seq.state[15] has no load to spare, and its new loads through a buffer would still put it
+# over the fanout limit, so its scan load moves onto that buffer
+ECO4_SCAN_TO_BUFFER := yes
+# the new cones join the FFT receiver's head at the west edge to its bin pipeline and the
+# sequencer 1.4 mm east, so the repair buffers the spliced nets
+ECO4_BUFFER := yes
+ECO4_PROVE := '^register (u_seq\.|u_fft_rx\.|(acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles|rx_frame_end|rx_flush_done|bin_index|power_index)(\[[0-9]+\])?/)'
+$(eval $(call eco_flow,eco4,ECO4,eco4,ECO3_FLOW,eco3))
 
 # the DONE slot figures of R15
 # A copy of ECO 3's sources under build/done_slots takes run done_slots

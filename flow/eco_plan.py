@@ -388,6 +388,8 @@ def main():
     parser.add_argument("--words", type=int, default=WORDS, help="random words of 64 bits")
     parser.add_argument("--plain", action="store_true", help="ones at a rate of 1/2 only")
     parser.add_argument("--prove", help="pattern of endpoints that are proved by sat where the random words find them equal")
+    parser.add_argument("--scan-to-buffer", action="store_true",
+                        help="a source still over the fanout limit through its buffer hands its scan loads to it")
     args = parser.parse_args()
     WORDS = args.words
     WIDTH = 64 * WORDS
@@ -481,7 +483,7 @@ def main():
                 if pin_info(cell, pin)[0] == "output":
                     source_net[routed.source_name(name, pin)] = net
 
-    def plan(forbidden, buffered):
+    def plan(forbidden, buffered, handed):
         # a reused net takes a load more, so a net already at the fanout limit is passed over
         max_fanout = args.max_fanout
         added_loads = defaultdict(int)
@@ -567,6 +569,14 @@ def main():
             added_loads[net] += 1
             rewired.append((instances[0], pin, net, routed_endpoints[key]))
 
+        # The scan input of the next flop in the chain is the load of a source that is timed only
+        # in shift mode, so it moves onto the source's buffer where the source has no room left.
+        for net in sorted(handed):
+            for cell, pin in routed.loads[net]:
+                if pin == "SCD" and library[routed.cells[cell][0]]["sequential"]:
+                    added_loads[source(net)] += 1
+                    rewired.append((cell, pin, source(net), net))
+
         return new_cells, reused, rewired, added_loads
 
     # Every reused net is proved equal to the net of the new netlist that it replaces. A net that
@@ -606,10 +616,11 @@ def main():
 
     forbidden = set()
     buffered = set()
+    handed = set()
     fanout_barred = set()
     proved = {}
     for attempt in range(1, 11):
-        new_cells, reused, rewired, added_loads = plan(forbidden, buffered)
+        new_cells, reused, rewired, added_loads = plan(forbidden, buffered, handed)
         failed = []
         for routed_net, new_net, inverted in reused:
             key = (routed_net, new_net, inverted)
@@ -626,8 +637,9 @@ def main():
         sources = [net for net in over if net in routed.ports
                    or library[routed.cells[routed.driver[net][0]][0]]["sequential"]
                    or library[routed.cells[routed.driver[net][0]][0]]["macro"]]
-        if set(sources) & buffered:
+        if set(sources) & buffered and (not args.scan_to_buffer or set(sources) & buffered & handed):
             raise SystemExit(f"sources over the fanout limit through their buffer: {sorted(set(sources) & buffered)}")
+        handed.update(set(sources) & buffered)
         print(f"plan {attempt}: {len(new_cells)} cells, {len(reused)} nets reused, {len(failed)} disproved"
               + (f", {len(over)} over the fanout limit" if over else ""))
         if not failed and not over:
@@ -672,6 +684,8 @@ def main():
                 stream.write(f"barred {net} (equal on the random words, disproved)\n")
         for net in sorted(buffered):
             stream.write(f"buffered {net} (over the fanout limit)\n")
+        for net in sorted(handed):
+            stream.write(f"scan load of {net} moved to its buffer (over the fanout limit through the buffer)\n")
     print(Path(args.report).read_text(), end="")
 
 

@@ -49,6 +49,27 @@ foreach line [split [read $stream] \n] {
     if {[lindex $line 0] eq "rerouted"} { dict set spliced [lindex $line 1] 1 }
 }
 close $stream
+# An ECO whose new cones join units far apart (PRD_ECO_BUFFER, ECO 4) has its spliced nets
+# buffered by repair_design, and its setup repair may buffer them too. Every other net is kept
+# from both, and the marks are taken off before the database is saved. Drivers of spliced nets
+# may be sized, as in every repair, and a moved one is put back below. The extraction of the
+# splice no longer fits the buffered nets, so these repairs time with placement estimates.
+set buffering [expr {[info exists ::env(PRD_ECO_BUFFER)] && $::env(PRD_ECO_BUFFER)}]
+if {$buffering} {
+    set kept_out {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $spliced [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend kept_out $net
+    }
+    estimate_parasitics -placement
+    repair_design
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [dict exists $before [$inst getName]]} continue
+        puts "$eco repair: [$inst getName] [[$inst getMaster] getName] added by repair_design"
+    }
+}
+
 set own {}
 foreach name [limit_violators] {
     set net [get_nets -quiet -of_objects [get_pins $name]]
@@ -81,7 +102,9 @@ foreach name $own {
 # A cell of the start that a repair sized up and the legalizer then moved is put back at its old
 # size and place, and kept from the next round of repairs, because the start's placement is frozen.
 for {set round 1} {1} {incr round} {
-    if {[worst_slack slow max] < 0} {
+    if {[worst_slack slow max] < 0 && $buffering} {
+        repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    } elseif {[worst_slack slow max] < 0} {
         repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
     }
     if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
@@ -121,6 +144,9 @@ for {set round 1} {1} {incr round} {
         $inst setLocation $x $y
         set_dont_touch [get_cells $name]
     }
+}
+if {$buffering} {
+    foreach object $kept_out { $object setDoNotTouch 0 }
 }
 set changed [expr {[llength [$block getInsts]] - [dict size $kept]}]
 puts "$eco repair: $changed cells new or resized"

@@ -65,7 +65,7 @@ foreach rewire $eco_rewired {
     if {$inst eq "NULL"} { error "register $inst_name of the plan is not in the database" }
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
-    if {$old eq "NULL" || [$old getName] ne $old_name} {
+    if {$old eq "NULL" || $old ne [find_object Net $old_name]} {
         error "$inst_name/$pin is on [expr {$old eq "NULL" ? "no net" : [$old getName]}], the plan expects $old_name"
     }
     $iterm disconnect

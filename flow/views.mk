@@ -43,20 +43,32 @@ $(VIEWS)/prd.sdc: constraints/prd_func.sdc constraints/prd_common.sdc flow/views
 	@mkdir -p $(@D)
 	tclsh flow/views_sdc.tcl constraints/prd_func.sdc $@
 
+$(VIEWS)/prd_flat.sdc: constraints/prd_func.sdc constraints/prd_common.sdc flow/views_sdc_flat.tcl
+	@mkdir -p $(@D)
+	tclsh flow/views_sdc_flat.tcl constraints/prd_func.sdc $@
+
 $(VIEWS)/prd.gds: $(VIEWS)/source.sha
 	@test -f $(VIEWS_GDS) || { echo "no GDS $(VIEWS_GDS) beside $(VIEWS_DB)"; exit 1; }
 	cp $(VIEWS_GDS) $@
 
 # each view read back by the tools of the chip top, and the corners told apart
 views_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/prd_$(corner).lib)
-views_files := $(VIEWS)/prd.lef $(VIEWS)/prd.v $(VIEWS)/prd_pg.v $(VIEWS)/prd.sdc $(views_libs) $(views_gds)
+views_files := $(VIEWS)/prd.lef $(VIEWS)/prd.v $(VIEWS)/prd_pg.v $(VIEWS)/prd.sdc $(VIEWS)/prd_flat.sdc $(views_libs) $(views_gds)
 
-$(VIEWS)/check.txt: $(views_files) flow/views_check.tcl flow/views_check_sdc.tcl flow/views_check.py
+# the flat SDC read back on the netlist, and its exceptions compared with the mode's
+flat_sdc_check = VIEWS=$(VIEWS) FLAT_SDC=$(1) READBACK=$(2).sdc $(STA) -no_init -no_splash -exit flow/views_check_flat.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }; \
+	if grep -i -E "warning|error" $(2).log; then echo "$(1) does not read cleanly"; exit 1; fi; \
+	$(PYTHON) flow/views_check_flat.py constraints/prd_func.sdc $(2).sdc
+
+$(VIEWS)/check.txt: $(views_files) flow/views_check.tcl flow/views_check_sdc.tcl flow/views_check.py \
+    flow/views_check_flat.tcl flow/views_check_flat.py
 	$(call views_session,views_check,check)
 	VIEWS=$(VIEWS) $(STA) -no_init -no_splash -exit flow/views_check_sdc.tcl > $(VIEWS)/check_sdc.log 2>&1 \
 	    || { tail -20 $(VIEWS)/check_sdc.log; exit 1; }
 	@if grep -i -E "warning|error" $(VIEWS)/check_sdc.log; then echo "prd.sdc does not read cleanly"; exit 1; fi
 	@grep "^sdc:" $(VIEWS)/check_sdc.log
+	$(call flat_sdc_check,$(VIEWS)/prd_flat.sdc,$(VIEWS)/check_flat)
 	for lib in $(views_libs); do \
 	    $(YOSYS) -q -p "read_liberty -lib $$lib" > $(VIEWS)/check_yosys.log 2>&1 \
 	        || { cat $(VIEWS)/check_yosys.log; echo "yosys can't read $$lib"; exit 1; }; \
@@ -83,3 +95,19 @@ views-commit: views
 views-doc: $(views_libs)
 	$(call views_session,views_doc,doc,PINS_TABLE=doc/integration_pins.inc SCAN_TABLE=doc/integration_scan.inc)
 	$(PYTHON) flow/views_clocks.py $(VIEWS) $(HANDOFF_DB) doc/integration_clocks.inc
+
+# the read-back of the flat SDC, seen to fail on copies that each lack one exception
+.PHONY: views-sdc-test
+views-sdc-test: $(VIEWS)/check.txt
+	@mkdir -p $(VIEWS)/sdc_test
+	lines=$$(grep -n -E "^(set_max_delay|set_false_path|set_case_analysis) " $(VIEWS)/prd_flat.sdc | cut -d: -f1); \
+	test -n "$$lines" || { echo "no exception in $(VIEWS)/prd_flat.sdc"; exit 1; }; \
+	for line in $$lines; do \
+	    sed "$${line}d" $(VIEWS)/prd_flat.sdc > $(VIEWS)/sdc_test/without_$$line.sdc; \
+	    if ( $(call flat_sdc_check,$(VIEWS)/sdc_test/without_$$line.sdc,$(VIEWS)/sdc_test/check_$$line) ) \
+	        > $(VIEWS)/sdc_test/result_$$line.txt 2>&1; then \
+	        echo "the read-back passed without line $$line: $$(sed -n "$${line}p" $(VIEWS)/prd_flat.sdc)"; exit 1; fi; \
+	    grep -q "^FAIL flat sdc missing" $(VIEWS)/sdc_test/result_$$line.txt \
+	        || { cat $(VIEWS)/sdc_test/result_$$line.txt; echo "no missing exception named without line $$line"; exit 1; }; \
+	    echo "without line $$line: $$(grep -c '^FAIL flat sdc missing' $(VIEWS)/sdc_test/result_$$line.txt) missing"; \
+	done
