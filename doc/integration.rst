@@ -147,14 +147,22 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each may be asserted and released at any time, alone or together. Each is taken through a two-stage synchronizer of its own domain, on assertion and on release, and used as a synchronous reset. The clock must run while its reset is asserted, because every output changes only on a clock edge, also when a reset begins.
 
-* ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side address at once with ``apb_pslverr``. After it, the block sends a flush frame on the FFT link before anything else.
+* ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. After it, the block sends a flush frame on the FFT link before anything else.
 * ``apb_rst_n`` alone: clears the APB slave, ``SCRATCH`` and the bridge's APB side, and holds ``apb_pready`` low. The core keeps its registers and the engine keeps running. In the first three ``apb_clk`` cycles after it, a core-side access waits rather than fails.
 * The pass-through keeps running through either reset.
 
 FFT engine
 ==========
 
-The FFT engine must follow the frame rules of the specification (FFT link): bins returned in index order with one block exponent per frame, at most 32 cycles between two bins of a frame, a flush frame answered after the output of every earlier frame with one beat of exponent 31, and a partial input frame discarded on a flush. The detector sends a flush after every reset of its core domain, and does not start before the answer.
+The FFT engine must follow the frame rules of the specification (FFT link):
+
+* bins returned in index order with one block exponent per frame, unscaled, so that a bin times 2^e is the transform sum of the frame's beats,
+* the first bin within the latency limit after the frame's last beat, 14,000 cycles at LANES = 6 as built,
+* at most 32 cycles between two bins of a frame,
+* a flush frame answered after the output of every earlier frame with one beat of exponent 31,
+* a partial input frame discarded on a flush.
+
+ The detector sends a flush after every reset of its core domain, and does not start before the answer.
 
 Test
 ====
@@ -195,12 +203,12 @@ R14's release run measured 25.97 mW at the typical corner on the workload run (7
 Release 1.4
 ===========
 
-Release 1.4 (commit 10a46da, run R15) is ECO 3 on the layout of release 1.3 and replaces 1.3. Pins, pin order, outline, supply straps, clock tree, scan chains and port budgets are 1.3's. At the ports one case changes: a sample dropped in the cycle in which an acquisition without ``CTRL.CONT`` ends (sequencer state DONE), or one dropped a cycle earlier whose report waits through a stall that holds DONE, now gives every record and then ERROR record 1 in a packet of its own, with STATUS.OVERFLOW set and the acquisition not counted in ACQ_COUNT. Releases 1.1 to 1.3 sent no ERROR record there, set OVERFLOW and counted the acquisition. Like every FIFO overflow, such a drop needs inputs beyond the interface's rules (samples faster than the specified rate, or stalls longer than 32 cycles), so a top that keeps to them sees no difference. One that frames the result stream by ``res_tlast`` sees the ERROR record as a packet of one record, as after any abort in that cycle.
+Release 1.4 (commit 10a46da, run R15) is ECO 3 on the layout of release 1.3 and replaces 1.3. Pins, pin order, outline, supply straps, clock tree, scan chains and port budgets are 1.3's. At the ports one case changes: a sample dropped in the cycle in which an acquisition without ``CTRL.CONT`` ends (sequencer state DONE), or one dropped a cycle earlier whose report waits while the result term of the stall is high in DONE, now gives every record and then ERROR record 1 in a packet of its own, with STATUS.OVERFLOW set and the acquisition not counted in ACQ_COUNT. Releases 1.1 to 1.3 sent no ERROR record there, set OVERFLOW and counted the acquisition. Like every FIFO overflow, such a drop needs inputs beyond the interface's rules (samples faster than the specified rate, or stalls longer than 32 cycles), so a top that keeps to them sees no difference. One that frames the result stream by ``res_tlast`` sees the ERROR record as a packet of one record, as after any abort in that cycle.
 
 The change could not be made in metal only, because 1.3 places no spare cell. ECO 3 adds 59 logic cells and two antenna diodes and removes 28 cells near the sequencer, so the front-end layers change at those cells as well as the metal and via layers along the rerouted nets. ``make eco3-layers`` lists Activ, GatPoly, Cont, Recog.diode, Metal1 to Metal5 and Via1 to Via4 as changed against 1.3 (x 308 to 2,340 um, y 477 to 994 um), and NWell, pSD, TopVia1 and TopMetal1 as unchanged. A mask set of 1.3 therefore needs new front-end masks and new masks for Metal1 to Metal5 and Via1 to Via4, as for 1.3 against 1.2. Take the LEF and Liberty files from ``views/eco3`` (written by ``make eco3-views`` under ``build/eco3/views``, with the GDS, netlists, SPEF and SDC), and rebalance the top to the clock table below. ``views/eco2`` stays as 1.3's.
 
 R15's sign-off on the release build measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0467 ns at the fast corner. The LEF abstract is byte-equal to 1.3's, and the timing models differ from 1.3's by a few picoseconds of clock arrival.
 
-Known defect of 1.4, found after the release (run R16): with ``CTRL.CONT`` set, a sample dropped in the DONE cycle, or dropped in the last record's cycle while the result term of the stall holds DONE, gives every record and then ERROR record 1 in a packet of its own with STATUS.OVERFLOW, as the specification asks, but ACQ_COUNT also counts the acquisition, where the specification asks that it not be counted, as without ``CTRL.CONT``. Releases 1.1 to 1.3 do the same. The records, ``res_tlast`` framing, STATUS.OVERFLOW and CTRL are unaffected, and like every FIFO overflow the case needs inputs beyond the interface's rules. After such a drop in CONT mode ACQ_COUNT can therefore be one higher than the specification gives. The stream does not tell this case from a drop in the next cycle, which the specification counts, so software should not rely on ACQ_COUNT after an overflow in CONT mode. 1.4's layout is not changed for it.
+Known defect of 1.4, found after the release (run R16): with ``CTRL.CONT`` set, a sample dropped in the DONE cycle, or dropped in the last record's cycle while the result term of the stall is high in DONE, gives every record and then ERROR record 1 in a packet of its own with STATUS.OVERFLOW, as the specification asks, but ACQ_COUNT also counts the acquisition, where the specification asks that it not be counted, as without ``CTRL.CONT``. Releases 1.1 to 1.3 do the same. The records, ``res_tlast`` framing, STATUS.OVERFLOW and CTRL are unaffected, and like every FIFO overflow the case needs inputs beyond the interface's rules. After such a drop in CONT mode ACQ_COUNT can therefore be one higher than the specification gives. The stream does not tell this case from a drop in the next cycle, which the specification counts, so software should not rely on ACQ_COUNT after an overflow in CONT mode. 1.4's layout is not changed for it.
 
 .. include:: integration_clocks_eco3.inc

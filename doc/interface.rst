@@ -59,7 +59,7 @@ Every port except the clocks and resets is registered at the block edge. Inputs 
      - in
      - 32, 5, 1, 1
      - core_clk
-     - bins from the FFT engine, block exponent on tuser
+     - bins from the FFT engine (I in bits 15:0, Q in bits 31:16), block exponent on tuser
    * - fft_in_tready
      - out
      - 1
@@ -160,7 +160,7 @@ The APB slave answers with at least one wait state: ``apb_pready`` rises one or 
      - SAMPLE_COUNT
      - RO
      - 0
-     - sample index n
+     - number of samples taken from the FIFO since the engine started, counted in pairs as the history writes them, held while idle
    * - 0x024
      - PASS_CYCLES
      - RO
@@ -253,7 +253,7 @@ Where requests meet
    * - Sample arrives with the FIFO full
      - sample dropped, OVERFLOW set, ERROR record 1, acquisition aborted
    * - Sample dropped in the cycle in which the last record is produced or in the next one (sequencer state DONE), without CTRL.CONT
-     - every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``. OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared (run ``overflow``). **Known defect of releases 1.1 to 1.3, repaired in release 1.4**: a drop in DONE, or one in the last record's cycle while the result term of the stall holds DONE, gives every record and no ERROR record, sets OVERFLOW and counts the acquisition
+     - every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``. OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared (run ``overflow``). **Known defect of releases 1.1 to 1.3, repaired in release 1.4**: a drop in DONE, or one in the last record's cycle while the result term of the stall is high in DONE, gives every record and no ERROR record, sets OVERFLOW and counts the acquisition
    * - Sample dropped in the cycle in which the last record is produced, in DONE, or later, with CTRL.CONT
      - a drop in the last record's cycle or in DONE: every record, the last with ``res_tlast``, then ERROR record 1 alone with ``res_tlast``, OVERFLOW set, ACQ_COUNT unchanged, ENABLE cleared with STD and CONT kept. A drop in the DETECT that CONT starts: the same, but ACQ_COUNT counts the finished acquisition, and the ERROR record ends the new one (run ``overflow_cont``). **Known defect of releases 1.1 to 1.4, repaired in release 1.5**: a drop in DONE, or one in the last record's cycle while the result term of the stall is high in DONE, is taken in DETECT, so ACQ_COUNT counts the acquisition; the records, OVERFLOW and CTRL are as above
    * - Flush answer (``fft_in_tuser`` 31) arriving outside the flush wait, after a second core reset while the first flush was owed
@@ -288,6 +288,8 @@ Where requests meet
      - no ERROR record, no error bit in STATUS after the reset, and the flush follows (run ``overrun``, R14)
    * - CTRL.ENABLE written to 1 again before the ERROR 3 record has left
      - the abort completes and the ERROR record leaves; the engine then starts a new acquisition from idle, whose first record begins a new packet. BUSY stays high throughout and ENABLE stays 1
+   * - CTRL.ENABLE written to 1 while an overflow or overrun abort completes, or while the last records of an acquisition without CONT wait to leave
+     - ENABLE is cleared when the engine returns to idle, and no acquisition starts. Software writes it again once BUSY is low
    * - CTRL.ENABLE written to 0 after the last record has been produced, before it has left the port
      - no record: the packet is already closed. The last record leaves as produced
    * - STATUS write with bit 4 or 5 set in the same cycle as the event that sets it

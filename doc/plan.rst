@@ -52,7 +52,7 @@ Sample history
 
 The history is a ring of 1,536 words in ``u_hist0`` (words 0 to 511), ``u_hist1`` (512 to 1,023) and ``u_hist2`` (1,024 to 1,535). Word ``w`` holds samples ``2w`` and ``2w + 1`` of the ring, sample ``n`` at ring position ``n mod 3072``. A sample occupies 24 bits, I in bits 11:0 and Q in bits 23:12 of its half, and the even sample is in bits 23:0, the odd one in bits 55:32. Bits 31:24 and 63:56 are written as zero.
 
-The history works in frames of 8 cycles on pairs of samples (n even, n + 1). A frame starts when two samples are in the FIFO and the stall is low. Its slots are six reads for the guard correlator, in the order of the read table below, then the write of the pair, then one read for FFT transmit. A read and the write of the same word in one frame therefore read the old contents. Because every history offset is even, each read fetches an aligned pair. The history takes at most two samples every 8 cycles, so at the P1 rate the FIFO drains after a stall at about one sample every 12 cycles.
+The history runs a fixed schedule of 8-cycle frames with slots 0 to 7, and the slot moves on in every cycle without a stall, also while the engine is idle. While the engine runs, a frame takes a pair of samples (n even, n + 1) from the FIFO if two are waiting as it begins. In such a frame slots 0 to 5 carry the guard correlator's reads in the order of the read table below (five for ATSC, four for P1), and slot 6 writes the pair. Slot 7 of every frame is the read for FFT transmit, whether or not the frame has taken a pair. A correlator read of the word that the frame writes therefore returns the old contents. Because every history offset is even, each read fetches an aligned pair. The history takes at most two samples every 8 cycles, so at the P1 rate the FIFO drains after a stall at about one sample every 12 cycles.
 
 The fill count is the number of samples written since the engine was enabled, saturating at 3,072. A sample ``x(m)`` with ``m < 0`` is read as zero by the guard correlator, in the model and the RTL, so unwritten words are never used.
 
@@ -154,7 +154,37 @@ Every transform is one frame on the FFT output stream and one frame back on the 
      - flush
      - 1
 
-The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The detector takes a beat with exponent 31 as a flush answer in every mode: in the flush wait it ends the wait, and at any other time it answers an earlier flush and is discarded, neither a bin nor the end of a frame (release 1.5; releases 1.1 to 1.4 take it as a bin and as the end of the frame in forward and inverse mode). The longest gap between two bins inside a frame is 32 cycles.
+The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A bin times 2^e is the transform sum of the frame's N beats x[m], ``X[j] = sum x[m] exp(-2 pi i j m / N)`` over m = 0 to N - 1 for a forward frame and the same with a positive exponent for an inverse frame, with no 1/N or other scaling, to within the rounding of the 16-bit bin. The exponent e is the smallest with which every bin of the frame fits 16 signed bits. An engine that scales the transform (by 1/N, for example) must add that scale to e, because smaller bins round the P1 differential products to zero. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The detector takes a beat with exponent 31 as a flush answer in every mode: in the flush wait it ends the wait, and at any other time it answers an earlier flush and is discarded, neither a bin nor the end of a frame (release 1.5; releases 1.1 to 1.4 take it as a bin and as the end of the frame in forward and inverse mode). The longest gap between two bins inside a frame is 32 cycles.
+
+The engine must return the first bin of a frame within the latency limit below, counted from the cycle in which the frame's last beat moves. Cycles in which the engine pauses inside an answer or holds ``fft_out_tready`` low count against the limit. The limit comes from the history deadline of bootstrap symbol 1. Its forward frame starts only after the forward frame of symbol 0, the offset search and the inverse frame of symbol 0, so two latencies come before its first read. That read, of sample ``s0 + 4096``, is late once wcount reaches ``s0 + 7166``, which is 4,030 samples or 77,070 cycles after the detection at wcount = ``s0 + 3136``. In that time the detector needs 8,192 cycles for the forward frame, 2,048 cycles each for its bins, the product frame and the inverse values, ``ceil(129 / LANES)`` offset passes of 1,500 + LANES cycles, and about 100 cycles for pipelines and records. The two latencies may take the rest. The limits are that half rounded down to 500 cycles, which leaves 1,000 to 1,500 cycles of the deadline for a sample source up to about 1% fast. P1 and bootstrap symbols 2 and 3 leave more time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Offset passes
+     - Rest of the deadline (cycles)
+     - Latency limit (cycles)
+   * - 6
+     - 22
+     - 29,502
+     - 14,000
+   * - 7
+     - 19
+     - 34,001
+     - 16,500
+   * - 8
+     - 17
+     - 36,998
+     - 18,000
+   * - 9
+     - 15
+     - 39,999
+     - 19,500
+   * - 10
+     - 13
+     - 43,004
+     - 21,000
 
 FFT transmit
 ------------
@@ -165,7 +195,7 @@ Forward frames are the useful part of a symbol, read from the history: A of symb
 
 Inverse frames carry the products of a product pass (below), as ``(sat_16(re >> 2), sat_16(im >> 2))`` of the lane 0 product, in index order.
 
-A forward frame starts once its last sample is in the history. Before each read the history checks that the pair has not been overwritten: the read of the word that holds sample m is an overrun if ``wcount - m >= 3070``, where wcount is the number of samples written. The deadline is therefore 518 samples after the end of B for the bootstrap (about 9,900 core cycles) and 1,564 samples for P1 (about 20,100 cycles), less the detection latency of 64 samples. FFT transmit takes one history read per frame of 8 cycles and so sends at most one sample every 4 cycles.
+A forward frame starts once its last sample is in the history. Before each read the history checks that the pair has not been overwritten: the read of the word that holds sample m is an overrun if ``wcount - m >= 3070``, where wcount is the number of samples written. The deadline is therefore 518 samples after the end of B for the bootstrap (about 9,900 core cycles) and 1,564 samples for P1 (about 20,100 cycles), less the detection latency of 64 samples. FFT transmit reads one word (two samples) of the history in slot 7 of every frame, so a forward frame leaves at one beat every 4 cycles at most. It reads at most four samples ahead of its two-entry output buffer. They wait in the read pipeline, the rotator or the four-entry sample buffer, and an abort discards them, so the frame goes on with zero beats after the beats already in the output buffer. If m is the next sample to be read when the abort comes, the first zero beat therefore stands for one of the samples m - 4 to m. The next read is checked in every cycle while the frame is being read, also while it waits for its slot or for buffer space, so it is found late as soon as wcount - m reaches 3070, also while ``fft_out_tready`` is low.
 
 FFT receive
 -----------
@@ -292,12 +322,12 @@ Writing ``CTRL.ENABLE`` to 1 in idle starts the engine: the sample index, fill c
 4. ATSC: for symbol s = 0 to 3, the product pass of symbol s at the found offset, sent as an inverse frame, and its peak. Record BSYM s. For s >= 1, the forward frame of A of symbol s and its bins come first.
 5. P1: differential pass, S1 pattern passes, S2 pattern passes. Record P1SIG.
 
-The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again once the last record has been handed to the result output, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine becomes idle once every record has left the port. The engine starts whenever it is idle with ``CTRL.ENABLE`` high, so a start written during a flush or an abort takes effect when that ends. Writing ``CTRL.ENABLE`` to 0 while running is a software abort (see Errors and aborts).
+The last record of an acquisition has ``res_tlast`` high. With ``CTRL.CONT`` set, detection is armed again once the last record has been handed to the result output, with a new peak search, while the sums and the sample index run on. Otherwise ``CTRL.ENABLE`` is cleared and the engine becomes idle once every record has left the port. The engine starts whenever it is idle with ``CTRL.ENABLE`` high, so a start written during a flush or a software abort takes effect when that ends. Writing ``CTRL.ENABLE`` to 0 while running is a software abort (see Errors and aborts).
 
 Errors and aborts
 -----------------
 
-An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. Then ``CTRL.ENABLE`` is cleared and the engine is idle.
+An overflow of the sample FIFO or an overrun of the history aborts the acquisition. The sticky bit (``STATUS.OVERFLOW`` or ``STATUS.OVERRUN``) is set, and an ERROR record with ``res_tlast`` is sent. The engine finishes a forward or inverse frame that it has begun with zero beats, and discards the bins of every frame it has sent whose bins have not all returned. A frame is owed from its start until its last bin has been taken, and since frames are sent one at a time at most one is owed. An abort sends no flush frame. The ERROR record is produced once the frame in progress has been finished and every owed bin has been taken. The STATUS bit is set at once, and BUSY stays high until the record has left. Then ``CTRL.ENABLE`` is cleared, also when software has written it to 1 during the abort, and the engine is idle.
 
 A software abort stops the engine in the same way and sets no STATUS bit. The records of one acquisition form one packet on the result stream, which is open from its first record to its last. A record is produced in the cycle in which the sequencer hands it to the peak unit's record register. If the acquisition has produced a record but not its last one, the abort produces an ERROR record with code 3 and ``res_tlast``, which closes the packet and leaves the port behind every record still waiting there. An abort before the first record (detection armed, also in ``CTRL.CONT`` mode between acquisitions) or after the last record has been produced sends no record. An abort in the cycle in which a record would be produced takes precedence, so that record is not produced.
 
@@ -339,7 +369,7 @@ The sequencer produces an acquisition's last record (BSYM of symbol 3, or the P1
    :header-rows: 1
 
    * - Drop
-     - Release 1.4
+     - Releases 1.4 and 1.5
      - Releases 1.1 to 1.3
    * - two or more cycles before the last record's cycle
      - the abort comes first and the last record is not produced. ERROR record 1 closes the packet with ``res_tlast``, ``STATUS.OVERFLOW`` is set alone, ACQ_COUNT is unchanged and ``CTRL.ENABLE`` is cleared
@@ -349,14 +379,14 @@ The sequencer produces an acquisition's last record (BSYM of symbol 3, or the P1
      - the same
    * - in the last record's cycle
      - every record, the last with ``res_tlast``, then ERROR record 1 in a packet of its own. ``STATUS.OVERFLOW`` alone, ACQ_COUNT unchanged, ``CTRL.ENABLE`` cleared
-     - the same, unless a stall holds DONE (last row)
+     - the same, unless the result term of the stall is high in DONE (last row)
    * - in DONE
      - as in the last record's cycle
      - every record and no ERROR record. ``STATUS.OVERFLOW`` is set and ACQ_COUNT counts the acquisition
    * - after ``run`` has fallen
      - the FIFO takes no sample and nothing is dropped. Every record, no ERROR record, no error bit, and ACQ_COUNT counts the acquisition
      - the same
-   * - in the last record's cycle, with the result term of the stall holding DONE
+   * - in the last record's cycle, with the result term of the stall high in DONE
      - as in the last record's cycle. The report is given once ``res_tready`` rises
      - as a drop in DONE
 
@@ -390,7 +420,7 @@ Releases 1.1 to 1.4 do not meet this with ``CTRL.CONT``: their DONE branch takes
 
 Run ``overflow_cont`` tests the rows with ``CTRL.CONT`` from the ports (verification document, Walk with CONT): in each standard a walk that puts the drop two cycles and one cycle before the last record's and in it, then in ATSC the drop in the last record's cycle with the stall high in DONE, and in T2 the drops in DONE and in the first cycle of DETECT. On 1.4's RTL and netlists the trials of the DONE row and of the stalled row fail, and they are listed in ``signoff/pending`` under ``prd_eco3``.
 
-Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall holds DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
+Every row can be reached from the ports. The history takes a pair in slot 0 of its 8-cycle frame, so the FIFO cannot be full in slot 1. The last record follows the FFT engine's answer, whose latency is not tied to the frame, so DONE can fall on any slot, and a burst of samples faster than the specified rate fills the FIFO there. A ``res_tready`` held low for more than 32 cycles, or an FFT pause of more than 32 cycles, stalls the history and overflows the FIFO as well. The result term of the stall is high in DONE when the output register and both entries of the result skid buffer are full as the last record is produced, which takes ``res_tready`` low from the arrival of BSYM 0 on. T2 has too few records for this. Run ``overflow`` walks the drop one cycle at a time across the end of an ATSC and of a T2 acquisition, and across the stalled DONE in ATSC.
 
 Releases 1.1 to 1.3 therefore set ``STATUS.OVERFLOW`` with no ERROR record for a drop in DONE. Release 1.4 changes only this, in the DONE branch of the sequencer. Without ``CTRL.CONT`` and with ``overflow_seen`` high, the sequencer goes to ABORT with ``u_seq.failed`` set and RECORD_OVERFLOW as the record kind, and ``acq_done`` is not pulsed. The drop then has the outcome that a drop one cycle earlier already had. Leaving ``STATUS.OVERFLOW`` clear for a sample that the acquisition no longer needed would take a new signal from the sequencer to the FIFO, would still have to cancel a report that waits through a stall, and would change the outcome in the last record's cycle as well, so it is the larger change. The branch reads ``overflow_seen`` in stalled cycles too, because DONE lasts one cycle either way. ``arm``, ``rx_mode`` and ``cancelled`` already hold their abort values in DONE, so the branch leaves them, and the sequence from ABORT on is that of every abort.
 
@@ -416,7 +446,7 @@ Resets
 
 Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. The synchronized core reset is registered once more for each unit, so that no reset net spans the die, and the core domain therefore enters and leaves reset on the third ``core_clk`` edge after ``core_rst_n`` changes. Port outputs registered in the core domain follow on the fourth edge, and the testbench allows five. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
 
-* A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side address at once with ``apb_pslverr``. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
+* A reset of the core domain alone clears the engine, the registers of the core domain, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
 * A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.
 * The pass-through stages have no reset and keep their two cycles of latency through either reset.
 

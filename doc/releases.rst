@@ -143,7 +143,7 @@ Release 1.4
 
 Commit 10a46da, built as run R15 (:doc:`../runs/r15_eco3`).
 
-What changed and why: ECO 3 on release 1.3's routed database repairs the sample drop at the end of an acquisition, which R14 had found by reading the RTL and R15 reached from the ports. A sample dropped in the DONE cycle of an acquisition without ``CTRL.CONT``, or a drop one cycle earlier whose report waits through a stall that holds DONE, set STATUS.OVERFLOW with no ERROR record in releases 1.1 to 1.3. In 1.4 it ends the acquisition with ERROR record 1 after the last record, as a drop one cycle earlier already did (the specification, Errors and aborts, and Functional ECO of release 1.4). The DONE branch of the sequencer changes, and with it the next state of nine registers, with 59 new cells and 28 removed. The patches ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch`` apply after 1.3's, and run ``overflow`` gains a walk of the drop across the last record in both standards. The three ECOs now share one make fragment (``flow/eco.mk``). The plan proves the sequencer's register inputs by SAT and keeps the fanout limit, and the repair puts back a sized cell of the start that the legalizer moved. ECO 1 and ECO 2 rebuild byte for byte with these scripts. ``make signoff`` rebuilds 1.1 and the three ECOs and signs off ``prd`` and the three ECO configurations, the last three side by side. Only ``prd`` and ``prd_eco3`` record their figures.
+What changed and why: ECO 3 on release 1.3's routed database repairs the sample drop at the end of an acquisition, which R14 had found by reading the RTL and R15 reached from the ports. A sample dropped in the DONE cycle of an acquisition without ``CTRL.CONT``, or a drop one cycle earlier whose report waits while the result term of the stall is high in DONE, set STATUS.OVERFLOW with no ERROR record in releases 1.1 to 1.3. In 1.4 it ends the acquisition with ERROR record 1 after the last record, as a drop one cycle earlier already did (the specification, Errors and aborts, and Functional ECO of release 1.4). The DONE branch of the sequencer changes, and with it the next state of nine registers, with 59 new cells and 28 removed. The patches ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch`` apply after 1.3's, and run ``overflow`` gains a walk of the drop across the last record in both standards. The three ECOs now share one make fragment (``flow/eco.mk``). The plan proves the sequencer's register inputs by SAT and keeps the fanout limit, and the repair puts back a sized cell of the start that the legalizer moved. ECO 1 and ECO 2 rebuild byte for byte with these scripts. ``make signoff`` rebuilds 1.1 and the three ECOs and signs off ``prd`` and the three ECO configurations, the last three side by side. Only ``prd`` and ``prd_eco3`` record their figures.
 
 ``make signoff`` as one command in a clean clone of 10a46da on an empty build folder took 2 hours 43 minutes and returned 2. It rebuilt every database of 1.1, 1.2 and 1.3 byte-equal to R14's and ECO 3's equal to its first build, and printed::
 
@@ -170,7 +170,7 @@ Rebuild (R16, :doc:`../runs/r16_rebuild`): ``git checkout cc1fade`` beside the l
     SIGNOFF OPEN prd_eco1 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults
     SIGNOFF OPEN prd_eco2 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
 
-The new trials find a defect of 1.4: with ``CTRL.CONT`` set, a drop in DONE, or in the last record's cycle while a stall holds DONE, lets ACQ_COUNT count the acquisition (the specification, Errors and aborts). Releases 1.1 to 1.3 do the same. It is listed under ``prd_eco3`` in ``signoff/pending`` and not repaired. ``signoff run signoff/prd_eco3.toml --release`` on R16's build printed::
+The new trials find a defect of 1.4: with ``CTRL.CONT`` set, a drop in DONE, or in the last record's cycle while the result term of the stall is high in DONE, lets ACQ_COUNT count the acquisition (the specification, Errors and aborts). Releases 1.1 to 1.3 do the same. It is listed under ``prd_eco3`` in ``signoff/pending`` and not repaired. ``signoff run signoff/prd_eco3.toml --release`` on R16's build printed::
 
     SIGNOFF FAIL prd_eco3 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: levels, faults
 

@@ -232,7 +232,7 @@ Each trial checks STATUS before the start, the records and packets that leave, S
    * - no ERROR record
      - every record in one packet, no error bit, ACQ_COUNT counts the acquisition, ENABLE cleared
 
-The walk starts with the last answer after 72 cycles (ATSC) or 68 cycles (T2) and lowers it by one cycle per trial. Outcomes must follow the order of the table, and the walk stops at the first trial without an ERROR record, after at most 40 trials. At least two trials must give the ERROR record in place of the last record, and exactly two after every record: the drop in the last record's cycle and the drop in DONE. The ATSC walk runs on ``noise_zero`` and the T2 walk on ``p1_short``. Between them, two more ATSC trials repeat the latencies of the two middle trials with ``res_tready`` held low from the arrival of BSYM 0, so that BSYM 0 waits at the port and BSYM 1 and 2 fill the result skid buffer when BSYM 3 is produced. The result term of the stall then holds DONE. Each of them must give the ERROR record after every record, and the bench checks at the port that BSYM 0 is still waiting after the burst.
+The walk starts with the last answer after 72 cycles (ATSC) or 68 cycles (T2) and lowers it by one cycle per trial. Outcomes must follow the order of the table, and the walk stops at the first trial without an ERROR record, after at most 40 trials. At least two trials must give the ERROR record in place of the last record, and exactly two after every record: the drop in the last record's cycle and the drop in DONE. The ATSC walk runs on ``noise_zero`` and the T2 walk on ``p1_short``. Between them, two more ATSC trials repeat the latencies of the two middle trials with ``res_tready`` held low from the arrival of BSYM 0, so that BSYM 0 waits at the port and BSYM 1 and 2 fill the result skid buffer when BSYM 3 is produced. The result term of the stall is then high in DONE. Each of them must give the ERROR record after every record, and the bench checks at the port that BSYM 0 is still waiting after the burst.
 
 That each step moves the drop one cycle against the last record was read from a copy of the bench with a monitor of internal signals. In R15 that copy was outside the repository. Since R16 ``make done-slots`` builds it under ``build/done_slots`` from ``eco/monitor/`` and prints the cycle and the sequencer's state of each drop in the walks, and the slot of each DONE cycle for R15's cases (see DONE slots below). In every trial exactly one sample was dropped, in slot 3 of the history frame, and the last record came 2,052 (ATSC) or 21,884 (T2) cycles after the last frame's last beat plus the latency. In both standards the drops fell two cycles before the last record's cycle, one cycle before it, in it, and in DONE, and the last trial, one cycle later, dropped nothing because ``run`` had fallen. In the held trials the stall was high in DONE.
 
