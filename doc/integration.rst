@@ -209,6 +209,20 @@ The change could not be made in metal only, because 1.3 places no spare cell. EC
 
 R15's sign-off on the release build measured 25.97 mW at the typical corner on the workload run (7.94 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0510 ns at the slow corner and hold slack +0.0467 ns at the fast corner. The LEF abstract is byte-equal to 1.3's, and the timing models differ from 1.3's by a few picoseconds of clock arrival.
 
-Known defect of 1.4, found after the release (run R16): with ``CTRL.CONT`` set, a sample dropped in the DONE cycle, or dropped in the last record's cycle while the result term of the stall is high in DONE, gives every record and then ERROR record 1 in a packet of its own with STATUS.OVERFLOW, as the specification asks, but ACQ_COUNT also counts the acquisition, where the specification asks that it not be counted, as without ``CTRL.CONT``. Releases 1.1 to 1.3 do the same. The records, ``res_tlast`` framing, STATUS.OVERFLOW and CTRL are unaffected, and like every FIFO overflow the case needs inputs beyond the interface's rules. After such a drop in CONT mode ACQ_COUNT can therefore be one higher than the specification gives. The stream does not tell this case from a drop in the next cycle, which the specification counts, so software should not rely on ACQ_COUNT after an overflow in CONT mode. 1.4's layout is not changed for it.
+Known defect of 1.4, found after the release (run R16): with ``CTRL.CONT`` set, a sample dropped in the DONE cycle, or dropped in the last record's cycle while the result term of the stall is high in DONE, gives every record and then ERROR record 1 in a packet of its own with STATUS.OVERFLOW, as the specification asks, but ACQ_COUNT also counts the acquisition, where the specification asks that it not be counted, as without ``CTRL.CONT``. Releases 1.1 to 1.3 do the same. The records, ``res_tlast`` framing, STATUS.OVERFLOW and CTRL are unaffected, and like every FIFO overflow the case needs inputs beyond the interface's rules. After such a drop in CONT mode ACQ_COUNT can therefore be one higher than the specification gives. The stream does not tell this case from a drop in the next cycle, which the specification counts, so software should not rely on ACQ_COUNT after an overflow in CONT mode. 1.4's layout is not changed for it, and release 1.5 repairs it.
 
 .. include:: integration_clocks_eco3.inc
+
+Release 1.5
+===========
+
+Release 1.5 (commit 9f27514, run R18) is ECO 4 on the layout of release 1.4 and replaces 1.4. Pins, pin order, outline, supply straps, clock tree, scan chain order and port budgets are 1.4's, and the LEF abstract is byte-equal to 1.4's. At the ports two cases change, and both need inputs that a top keeping to the interface's rules does not give in normal operation:
+
+* After a second core reset while the answer to the first flush is still owed, the second flush answer is discarded wherever it arrives. 1.1 to 1.4 took it, in forward or inverse mode, as a frame's first bin with ``fft_in_tlast``, which gave wrong OFFSET and signaling records. The FFT engine's rules are unchanged.
+* With ``CTRL.CONT`` set, a sample dropped in DONE, or in the last record's cycle while the result term of the stall is high in DONE, no longer counts the acquisition in ACQ_COUNT, as without CONT. The records, ``res_tlast`` and STATUS.OVERFLOW are as in 1.4.
+
+The change could not be made in metal only. ECO 4 adds 76 logic cells and removes 73, and its repair adds buffers on the new long wires, so the front-end layers change as well as the metal and via layers along the rerouted nets. ``make eco4-layers`` lists 16 of the GDS's 34 layers as changed against 1.4: Activ, GatPoly, Cont, Recog.diode, Metal1 to Metal5 and Via1 to Via4 (x 93 to 2,340 um, y 388 to 1,076 um), and also NWell and pSD at one cell near the west edge (x 311 to 322 um, y 1,003 um). TopVia1 and TopMetal1 are unchanged. A mask set of 1.4 therefore needs new front-end masks, NWell and pSD among them, and new masks for Metal1 to Metal5 and Via1 to Via4. Take the LEF and Liberty files from ``views/eco4`` (written by ``make eco4-views`` under ``build/eco4/views``, with the GDS, netlists, SPEF and both SDC files), and rebalance the top to the clock table below. ``views/eco3`` stays as 1.4's.
+
+R18's sign-off measured 25.98 mW at the typical corner on the workload run (7.945 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0007 ns at the slow corner and hold slack +0.0484 ns at the fast corner. The timing models differ from 1.4's by a few picoseconds of clock arrival. ``prd_flat.sdc`` (Views) is written for every release built from this commit on.
+
+.. include:: integration_clocks_eco4.inc

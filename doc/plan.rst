@@ -705,3 +705,12 @@ Release 1.4 repairs the sample drop in DONE (see Errors and aborts) as a third E
 The three ECOs share one make fragment, ``flow/eco.mk``, in which each ECO names its folder, its patches, its start and the ECO before it. The plan of ECO 3 also proves by SAT every register input of the sequencer that the random words find unchanged (``--prove``). Random words seldom meet one exact code of a one-hot state register, and the next state of ``u_seq.failed`` differs only in such a code (DONE with ``overflow_seen`` high and ``CTRL.CONT`` low), so the simulation alone found eight of the nine registers. ECO 1 and ECO 2 are planned as before, without the option. The plan also counts the loads of each net of the start once the splice has removed the old cones. A reused net that the new cones would load past the fanout limit of 8 is not reused, and a register output or input port is fed to them through one buffer (``u_seq.state[2]`` here). The repair may size up cells of the start, but their placement is frozen, so a sized cell that the legalizer moves is put back at its old size, place and orientation and kept from the next round of repairs. In ECO 3 that took three rounds. Neither rule changes the plans or databases of ECO 1 and ECO 2.
 
 The change cannot be made in metal only, for the reasons of ECO 2: release 1.3 places no spare cell, and no placed cell computes the new next states. The new cones take free sites near the sequencer, the cells of the old cones that lose their last load are removed, and ECO 3 is again an all-layer ECO. ``make eco3-layers`` lists 14 of the GDS's 34 layers as changed against 1.3: Activ, GatPoly and Cont at the new, removed and resized cells and the fill round them, Recog.diode at two antenna diodes that the repair's global route placed, Metal1 (shapes and pins) to Metal5 and Via1 to Via4 along the rerouted nets. NWell, pSD, TopVia1 and TopMetal1 do not change. Sign-off's configuration ``signoff/prd_eco3.toml`` has the same limits, the design patched six times, and a ``[frozen]`` table whose start is 1.3's final database.
+
+Functional ECO of release 1.5
+-----------------------------
+
+Release 1.5 repairs two defects of 1.4 as a fourth ECO, on the routed database of release 1.4 (``build/eco3/flow/final.odb``): a flush answer that arrives outside the flush wait (FFT link) and a sample drop in DONE with ``CTRL.CONT`` (Errors and aborts). Its patches ``eco/eco4_rtl.patch`` and ``eco/eco4_tb.patch`` apply after 1.4's six, to a copy under ``build/eco4/src`` (``make eco4-source``). The RTL patch changes the DONE branch of ``u_seq`` and the terms ``keep`` and ``frame_end`` of ``u_fft_rx``. In the netlist 25 register inputs change. In the sequencer they are ``acq_done``, ``arm``, ``run``, ``tx_abort``, ``u_seq.failed``, ``u_seq.state[16]`` and five bits of ``u_seq.record_kind``. In the receiver they are ``rx_frame_end``, ``u_fft_rx.norm_valid``, the gate input of the bin pipeline's clock gate and the eleven bits of ``u_fft_rx.index``, which returns to zero on every beat that is not kept, now also on a beat of exponent 31 that does not end its frame, which the engine never sends. No register is added or removed.
+
+The plan proves by SAT every register input of the sequencer and of the receiver that the random words find unchanged. ``u_seq.state[15]`` already drives eight loads and the new cones need it as well, so the plan feeds them through one buffer and moves its scan load (``SCD`` of the next flop in its chain) onto that buffer (``--scan-to-buffer``). The chain order does not change. The new cones join the receiver's head, next to the west pins, to its bin pipeline and the sequencer about 1.4 mm east, which 1.4 bridges with buffered wires. New cells placed next to their pins drive those distances unbuffered, and the spliced database read -5.77 ns of setup slack. ECO 4's repair therefore buffers the nets that the splice changed (``PRD_ECO_BUFFER``): ``repair_design`` with every other net kept out, then the setup repair with buffering allowed, both timed on placement estimates. ECO 1 to ECO 3 are planned, spliced and repaired as before, and their databases rebuild byte for byte.
+
+The change cannot be made in metal only, for the reasons of ECO 2. ``make eco4-layers`` lists the layers that change against 1.4 (integration notes, Release 1.5). Sign-off's configuration ``signoff/prd_eco4.toml`` has the same limits, the design patched eight times, and a ``[frozen]`` table whose start is 1.4's final database.

@@ -174,10 +174,27 @@ The new trials find a defect of 1.4: with ``CTRL.CONT`` set, a drop in DONE, or 
 
     SIGNOFF FAIL prd_eco3 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: levels, faults
 
+Since R17 the trials with ``CTRL.CONT`` of 1.4's bench are in run ``overflow_cont`` of their own, and 1.2's walk of the abort against a late history read in run ``overrun_walk`` of ``prd_eco1``, so that the rows of ``signoff/pending`` name the failing runs alone (:doc:`../runs/r17_failing_runs`).
+
+Release 1.5
+===========
+
+Commits 9f27514 (RTL, patches, flow and sign-off configuration) and later, built as run R18 (:doc:`../runs/r18_eco4`).
+
+What changed and why: ECO 4 on release 1.4's routed database repairs two defects of 1.1 to 1.4 and completes the hand-off SDC. A flush answer that arrives outside the flush wait, as after two core resets in a row, was taken as bins and ended the next frame. It is now discarded in every mode (the specification, FFT link). With ``CTRL.CONT``, a drop in DONE counted the acquisition. The DONE branch now takes the drop first (Errors and aborts). The patches ``eco/eco4_rtl.patch`` and ``eco/eco4_tb.patch`` apply after 1.4's, and run ``core_reset`` gains a trial with two flushes owed. 25 register inputs change, with 76 new cells and 73 removed. The plan moves the scan load of ``u_seq.state[15]`` onto its buffer, and the repair of ECO 4 buffers the spliced nets, because the new cones span 1.4 mm. ``make views`` writes ``prd_flat.sdc`` with the block's exceptions and reads it back. ``make signoff`` now builds to ECO 4, signs off ``prd`` and ``prd_eco4`` and then, with ``make signoff-earlier``, releases 1.2 to 1.4.
+
+R18 built 1.1 and ECO 1 to ECO 3 byte-equal to R16's and ECO 4 on them, in the working tree, and ran ``make eco4-signoff-run``. It printed::
+
+    SIGNOFF FAIL prd_eco4 (not signed off): 29 passed; failed: rebuilt; open: mutants; not applicable: levels, faults, record
+
+``rebuilt`` failed because ``views/eco4`` was copied in while the run went on, and passed alone afterwards (4 of 4). @@RELEASE@@
+
+The figures of R18: setup +0.0007 ns at the slow corner (typical +1.512, fast +1.702), on a lane path that the ECO did not change; hold +0.0484 ns fast and +0.160 ns slow; power 25.98 mW and clock network power 7.945 mW (estimates, as above); cell area 1,102,524 um2; static IR drop 0.0965%; stall group +0.302 ns; clock slew 104.7 ps and port register skew 0.118 ns; DRC, LVS, equiv, rtl, gatesim (24 of 24), coverage (99.07% / 97.46%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.4's final database: 86 cells added (goal at most 242), 73 removed (76), 8 resized (76), 0 moved (0), 381 nets rerouted (550). 1.5 replaces 1.4 at the chip (:doc:`integration`, Release 1.5). Release 1.5 has not been rebuilt by one ``make signoff`` from a clean clone.
+
 Figures of the ECO releases
 ===========================
 
-The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 and 1.3, each from its release run, were:
+The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.4, each from its release run, were:
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +203,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - Limit or goal
      - 1.2 (R12e, 9a6053e)
      - 1.3 (R14, 90edb46)
+     - 1.4 (R15, 10a46da)
      - Source
    * - Setup, core_clk, slow
      - 8.51 ns, 5% OCV, 255 ps uncertainty
+     - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0510 ns (typical +1.512, fast +1.702)
      - ``signoff`` slack
@@ -196,14 +215,17 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - 50 ps uncertainty
      - +0.0495 / +0.160 ns
      - +0.0498 / +0.165 ns
+     - +0.0467 / +0.164 ns
      - ``signoff`` slack
    * - Stall group setup
      - met at slow
      - +0.464 ns, 1,420 endpoints
      - +0.465 ns, 1,420 endpoints
+     - +0.157 ns, 1,420 endpoints
      - ``make stall-report``
    * - Placement stage setup
      - within 0.43 ns
+     - 1.1's placement
      - 1.1's placement
      - 1.1's placement
      - flow, placement
@@ -211,9 +233,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - within 25 ps
      - +0.051 / +0.049 ns
      - +0.051 / +0.050 ns
+     - +0.051 / +0.047 ns
      - flow's last stage
    * - Longest pass
      - 1,520 cycles
+     - 1,515
      - 1,515
      - 1,515
      - bench workload
@@ -221,14 +245,17 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - 58,750 cycles
      - 33,173
      - 33,173
+     - 33,173
      - bench workload
    * - Logic cells
      - 59,000 planned, 62,000 ceiling
      - 58,759
      - 58,641
+     - 58,106 (``signoff`` size 58,039)
      - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702 and 58,596
    * - Power
      - 30.0 mW
+     - 25.97 mW
      - 25.97 mW
      - 25.97 mW
      - ``signoff`` power
@@ -236,14 +263,17 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - 12.0 mW
      - 7.935 mW
      - 7.934 mW
+     - 7.936 mW
      - ``signoff`` power
    * - Cell area
      - 1,200,000 um2
      - 1,101,911 um2
      - 1,101,941 um2
+     - 1,102,214 um2
      - ``signoff`` placement
    * - Macro area
      - at least 900,600 um2
+     - 900,614 um2
      - 900,614 um2
      - 900,614 um2
      - ``signoff`` goals
@@ -251,8 +281,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - 53%, die 2,499.6 x 1,568.7 um
      - 51.89%, met
      - 51.89%, met
+     - 51.9%, met
      - ``signoff`` placement, goals
    * - Overflow, router markers, antenna
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
@@ -261,13 +293,16 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - as short as the floorplan allows
      - 2.360 / 0.857 ns
      - 2.360 / 0.852 ns
+     - 2.361 / 0.853 ns
      - ``make clock-report``
    * - Clock slew / port register skew
      - 150 ps / 0.5 ns
      - 113.99 ps / 0.116 ns
      - 113.99 ps / 0.117 ns
+     - 113.99 ps / 0.116 ns
      - ``signoff`` clocks
    * - Electrical, crossings
+     - met, pass
      - met, pass
      - met, pass
      - met, pass
@@ -276,9 +311,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - equal
      - pass (rtl, equiv, gatesim 24 of 24)
      - pass (rtl, equiv, gatesim 24 of 24)
+     - rtl and equiv pass; gatesim 24 of 24 in R15; 22 of 24 in R17, where run ``overflow_cont`` fails on the defect with CONT on both netlists, as in RTL, and run ``overflow`` passes
      - ``signoff`` rtl, equiv, gatesim
    * - Static IR drop
      - 2%
+     - 0.0965%
      - 0.0965%
      - 0.0965%
      - ``signoff`` ir
@@ -286,16 +323,19 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 a
      - clean
      - clean, both databases
      - clean, all three databases
+     - clean
      - ``signoff`` drc, lvs
    * - Coverage
      - 90% lines and branches
      - pass
      - 99.06% / 97.37%
+     - 99.07% / 97.46% (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
      - ``signoff`` coverage
    * - Mutants
      - 26 of 30
      - 25 of 30, open
      - 25 of 30, open
+     - 25 of 30, open (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
      - ``signoff`` mutants
 
 Continuous integration

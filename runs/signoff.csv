@@ -59,3 +59,18 @@ prd_eco3,setup_slack_ns,0.051043
 prd_eco3,synth_cells,120081
 prd_eco3,timed_endpoints,28853
 prd_eco3,wire_length_um,3.78881e+06
+prd_eco4,bench_pass_cycles,1515
+prd_eco4,bench_search_cycles,33173
+prd_eco4,cell_area_um2,1.10252e+06
+prd_eco4,core_area_um2,3.85909e+06
+prd_eco4,die_area_um2,3.92112e+06
+prd_eco4,excepted_endpoints,328
+prd_eco4,exceptions,8
+prd_eco4,hold_slack_ns,0.048407
+prd_eco4,max_delays_ns,10.51
+prd_eco4,period_ns,8.51
+prd_eco4,power_mw,25.9825
+prd_eco4,setup_slack_ns,0.000725
+prd_eco4,synth_cells,120375
+prd_eco4,timed_endpoints,28853
+prd_eco4,wire_length_um,3.80582e+06
