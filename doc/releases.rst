@@ -187,7 +187,9 @@ R18 built 1.1 and ECO 1 to ECO 3 byte-equal to R16's and ECO 4 on them, in the w
 
     SIGNOFF FAIL prd_eco4 (not signed off): 29 passed; failed: rebuilt; open: mutants; not applicable: levels, faults, record
 
-``rebuilt`` failed because ``views/eco4`` was copied in while the run went on, and passed alone afterwards (4 of 4). ``signoff run --release`` of ``prd_eco4`` had not ended when this was written.
+``rebuilt`` failed because ``views/eco4`` was copied in while the run went on, and passed alone afterwards (4 of 4). ``signoff run signoff/prd_eco4.toml --release`` on the same build, with ``views/eco4`` in place, then printed::
+
+    SIGNOFF FAIL prd_eco4 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
 
 The figures of R18: setup +0.0007 ns at the slow corner (typical +1.512, fast +1.702), on a lane path that the ECO did not change; hold +0.0484 ns fast and +0.160 ns slow; power 25.98 mW and clock network power 7.945 mW (estimates, as above); cell area 1,102,524 um2; static IR drop 0.0965%; stall group +0.302 ns; clock slew 104.7 ps and port register skew 0.118 ns; DRC, LVS, equiv, rtl, gatesim (24 of 24), coverage (99.07% / 97.46%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.4's final database: 86 cells added (goal at most 242), 73 removed (76), 8 resized (76), 0 moved (0), 381 nets rerouted (550). 1.5 replaces 1.4 at the chip (:doc:`integration`, Release 1.5). Release 1.5 has not been rebuilt by one ``make signoff`` from a clean clone.
 

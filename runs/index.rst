@@ -504,7 +504,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - as R16
    * - :doc:`r18_eco4`
      - 9f27514, release 1.5
-     - ECO 4 on 1.4's final database: flush answer outside the flush wait discarded, drop in DONE with CONT not counted, ``prd_flat.sdc`` with the exceptions; sign-off fails only ``rebuilt`` (views committed during the run, passed alone) and is open on the mutants
+     - ECO 4 on 1.4's final database: flush answer outside the flush wait discarded, drop in DONE with CONT not counted, ``prd_flat.sdc`` with the exceptions; sign-off fails only ``rebuilt`` (views committed during the run, passed alone) and is open on the mutants; ``signoff run --release``: FAIL on the mutants alone
      - +0.0007
      - 0
      - +0.0484

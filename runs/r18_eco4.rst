@@ -85,7 +85,11 @@ Sign-off
 
 The worst setup path at the slow corner is not a path of the ECO. It runs from lane 0's bin register to lane 1's product register (``u_engine.u_lane_array.g_lane[0].u_lane.bin[2]`` to ``g_lane[1].u_lane.product_iq[16]``) and is met by 0.7 ps, 50 ps less than 1.4's worst slack. Why this path lost time was not examined; the wires that the ECO's detailed route moved and the few picoseconds by which the clock arrivals changed are candidates. ``make eco4-layers`` lists 16 of 34 layers as changed against 1.4, NWell and pSD among them at one cell near the west edge (x 311 to 322 um), which ECO 3 had left unchanged. The LEF abstract is byte-equal to 1.4's. ``make views`` of ECO 4 wrote ``prd_flat.sdc`` and read it back (``flat sdc: 8 exception commands read back, equal to the 7 of constraints/prd_func.sdc``; the set_case_analysis on two ports is written back as two commands). ``make views-sdc-test`` on 1.1's views failed each of the seven copies that lacked one exception.
 
-``signoff run signoff/prd_eco4.toml --release`` was started on the same build and had not ended when this record was written.
+``signoff run signoff/prd_eco4.toml --release -j 8`` on the same build, with ``views/eco4`` in place, took about 37 minutes and printed::
+
+    SIGNOFF FAIL prd_eco4 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The mutants are the only miss of release 1.5.
 
 Not run or not checked
 ======================

@@ -8,7 +8,7 @@
 
 ## Status
 
-**The block is not signed off.** No release passed `signoff run --release`: 1.0 to 1.4 each failed on the mutants (25 of 30 caught against 26), 1.4 in R16 also on its defect with CTRL.CONT. Release 1.5 is the current one and replaces 1.4 at the chip. It is ECO 4 on 1.4's layout, built in R18 from 9f27514 (RTL, patches, flow and sign-off configuration; later commits change documents, records and `views/eco4` only). `signoff run signoff/prd_eco4.toml` on R18's build printed `SIGNOFF FAIL prd_eco4 (not signed off): 29 passed; failed: rebuilt; open: mutants`, because `views/eco4` was committed while it ran; `--only rebuilt` then passed (4 of 4). `signoff run --release` of `prd_eco4` had not ended when this was written. 1.5 has not been rebuilt by one `make signoff` from a clean clone.
+**The block is not signed off.** No release passed `signoff run --release`: 1.0 to 1.5 each failed on the mutants (25 of 30 caught against 26), 1.4 in R16 also on its defect with CTRL.CONT. Release 1.5 is the current one and replaces 1.4 at the chip. It is ECO 4 on 1.4's layout, built in R18 from 9f27514 (RTL, patches, flow and sign-off configuration; later commits change documents, records and `views/eco4` only). `signoff run signoff/prd_eco4.toml` on R18's build printed `SIGNOFF FAIL prd_eco4 (not signed off): 29 passed; failed: rebuilt; open: mutants`, because `views/eco4` was committed while it ran; `--only rebuilt` then passed (4 of 4). `signoff run signoff/prd_eco4.toml --release` on the same build, with `views/eco4` in place, printed `SIGNOFF FAIL prd_eco4 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults`. 1.5 has not been rebuilt by one `make signoff` from a clean clone.
 
 * Closed: the specification, model, RTL at six lanes and testbench; constraints of both modes; the flow from synthesis to GDS with its ECO stages; in R18's sign-off of 1.5, every `signoff` check but the mutants, with timing (setup +0.0007 ns at the slow corner), power, area, IR drop, DRC and LVS met; the ECOs of 1.2 to 1.5 within their frozen goals; 1.2's defect, repaired in 1.3; the sample drop in DONE without CONT, repaired in 1.4; the drop in DONE with CONT and the second flush answer after two core resets, both defects of 1.1 to 1.4, repaired in 1.5; the hand-off SDC with the block's exceptions (`prd_flat.sdc`), read back by `make views`; the environment check of the build; the DONE slot figures of R15 (`make done-slots`).
 * Open: the mutants (`signoff/pending`), whose five survivors do not show at the ports in any run the bench can afford.
