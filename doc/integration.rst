@@ -149,7 +149,7 @@ Resets
 
 * ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. After it, the block sends a flush frame on the FFT link before anything else.
 * ``apb_rst_n`` alone: clears the APB slave, ``SCRATCH`` and the bridge's APB side, and holds ``apb_pready`` low. The core keeps its registers and the engine keeps running. In the first three ``apb_clk`` cycles after it, a core-side access waits rather than fails.
-* Both, overlapping: as at power-up, the block also takes the FFT engine to owe no flush answer. Reset the engine whenever both resets of the block are asserted together, and at power-up let both overlap for at least three ``core_clk`` edges while the clocks run. A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets overlap.
+* Both, overlapping: the block is reset as at power-up. It cannot tell power-up from a later reset of both domains, so it takes the FFT engine to owe a flush answer and holds its flush beat until that answer comes or until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, 14,000 cycles at LANES = 6 as built. The engine may be reset with the block or not. At power-up, where it is reset too, FLUSHING therefore stays high for about 14,000 ``core_clk`` cycles (119 us) and the engine's answer to the flush after the core's reset ends, and a start written meanwhile takes effect when it falls. Let both resets overlap for at least three ``core_clk`` edges while the clocks run. A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it either. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets of the block overlap and the latency limit has passed after them.
 * The pass-through keeps running through either reset.
 
 FFT engine
@@ -158,12 +158,12 @@ FFT engine
 The FFT engine must follow the frame rules of the specification (FFT link):
 
 * bins returned in index order with one block exponent per frame, unscaled, so that a bin times 2^e is the transform sum of the frame's beats,
-* the first bin within the latency limit after the frame's last beat, 14,000 cycles at LANES = 6 as built,
+* the first bin within the latency limit after the frame's last beat, 14,000 cycles at LANES = 6 as built, and likewise the answer to a flush frame,
 * at most 32 cycles between two bins of a frame,
 * a flush frame answered after the output of every earlier frame with one beat of exponent 31,
 * a partial input frame discarded on a flush.
 
- The detector sends a flush after every reset of its core domain, holds its beat while an earlier flush is unanswered, and does not start before the answer to its own flush.
+ The detector sends a flush after every reset of its core domain, holds its beat while an earlier flush is unanswered, and does not start before the answer to its own flush. After resets of both domains it takes an earlier flush to be unanswered until its answer comes or the latency limit has passed.
 
 Test
 ====

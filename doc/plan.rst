@@ -156,7 +156,7 @@ Every transform is one frame on the FFT output stream and one frame back on the 
 
 The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A bin times 2^e is the transform sum of the frame's N beats x[m], ``X[j] = sum x[m] exp(-2 pi i j m / N)`` over m = 0 to N - 1 for a forward frame and the same with a positive exponent for an inverse frame, with no 1/N or other scaling, to within the rounding of the 16-bit bin. The exponent e is the smallest with which every bin of the frame fits 16 signed bits. An engine that scales the transform (by 1/N, for example) must add that scale to e, because smaller bins round the P1 differential products to zero. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The detector takes a beat with exponent 31 as a flush answer in every mode, never as a bin or the end of a frame. It sends a flush beat only while no flush answer is owed, so the engine owes at most one at a time, and which answer ends the flush wait is given under Acquisition sequence. The longest gap between two bins inside a frame is 32 cycles.
 
-The engine must return the first bin of a frame within the latency limit below, counted from the cycle in which the frame's last beat moves. Cycles in which the engine pauses inside an answer or holds ``fft_out_tready`` low count against the limit. The limit comes from the history deadline of bootstrap symbol 1. Its forward frame starts only after the forward frame of symbol 0, the offset search and the inverse frame of symbol 0, so two latencies come before its first read. That read, of sample ``s0 + 4096``, is late once wcount reaches ``s0 + 7166``, which is 4,030 samples or 77,070 cycles after the detection at wcount = ``s0 + 3136``. In that time the detector needs 8,192 cycles for the forward frame, 2,048 cycles each for its bins, the product frame and the inverse values, ``ceil(129 / LANES)`` offset passes of 1,500 + LANES cycles, and about 100 cycles for pipelines and records. The two latencies may take the rest. The limits are that half rounded down to 500 cycles, which leaves 1,000 to 1,500 cycles of the deadline for a sample source up to about 1% fast. P1 and bootstrap symbols 2 and 3 leave more time.
+The engine must return the first bin of a frame within the latency limit below, counted from the cycle in which the frame's last beat moves. A flush answer is the first bin of its flush frame. Cycles in which the engine pauses inside an answer or holds ``fft_out_tready`` low count against the limit. The limit comes from the history deadline of bootstrap symbol 1. Its forward frame starts only after the forward frame of symbol 0, the offset search and the inverse frame of symbol 0, so two latencies come before its first read. That read, of sample ``s0 + 4096``, is late once wcount reaches ``s0 + 7166``, which is 4,030 samples or 77,070 cycles after the detection at wcount = ``s0 + 3136``. In that time the detector needs 8,192 cycles for the forward frame, 2,048 cycles each for its bins, the product frame and the inverse values, ``ceil(129 / LANES)`` offset passes of 1,500 + LANES cycles, and about 100 cycles for pipelines and records. The two latencies may take the rest. The limits are that half rounded down to 500 cycles, which leaves 1,000 to 1,500 cycles of the deadline for a sample source up to about 1% fast. P1 and bootstrap symbols 2 and 3 leave more time.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,7 @@ Every row can be reached from the ports. The history takes a pair in slot 0 of i
 
 Releases 1.1 to 1.3 therefore set ``STATUS.OVERFLOW`` with no ERROR record for a drop in DONE. Release 1.4 changes only this, in the DONE branch of the sequencer. Without ``CTRL.CONT`` and with ``overflow_seen`` high, the sequencer goes to ABORT with ``u_seq.failed`` set and RECORD_OVERFLOW as the record kind, and ``acq_done`` is not pulsed. The drop then has the outcome that a drop one cycle earlier already had. Leaving ``STATUS.OVERFLOW`` clear for a sample that the acquisition no longer needed would take a new signal from the sequencer to the FIFO, would still have to cancel a report that waits through a stall, and would change the outcome in the last record's cycle as well, so it is the larger change. The branch reads ``overflow_seen`` in stalled cycles too, because DONE lasts one cycle either way. ``arm``, ``rx_mode`` and ``cancelled`` already hold their abort values in DONE, so the branch leaves them, and the sequence from ABORT on is that of every abort.
 
-After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine may also still owe the answer to a flush sent before the reset, so the detector keeps a flag, ``flush_owed``, that no core reset clears. A flush beat that moves on the FFT output sets it, and a beat with exponent 31 and ``fft_in_tlast`` that moves on the FFT input clears it. Both are judged at the ports, so a beat that moves in the edge where a core reset begins is counted. The flush frame starts at once after the reset, but its beat is held while ``flush_owed`` is set. The flush wait ends when the detector takes a flush answer after its own flush beat has moved and ``flush_owed`` is clear, which is the answer to its own flush. ``STATUS.FLUSHING`` is high from the reset until then, and the engine cannot start before it. A core reset while an earlier answer is owed therefore keeps FLUSHING high through that answer, the flush beat that follows it and the answer to that beat, and every beat up to the last of them is discarded, including the bins of any frame sent before the reset. A core reset that overlaps a reset of the APB domain clears ``flush_owed``, as at power-up (Resets).
+After a reset of the core domain the FFT engine may hold part of a frame or owe bins. The first action after the reset is therefore a flush frame, after which every beat up to and including the flush answer is discarded. The engine may also still owe the answer to a flush sent before the reset, so the detector keeps a flag, ``flush_owed``, that no core reset clears. A flush beat that moves on the FFT output sets it, and a beat with exponent 31 and ``fft_in_tlast`` that moves on the FFT input clears it. Both are judged at the ports, so a beat that moves in the edge where a core reset begins is counted. The flush frame starts at once after the reset, but its beat is held while ``flush_owed`` is set. The flush wait ends when the detector takes a flush answer after its own flush beat has moved and ``flush_owed`` is clear, which is the answer to its own flush. ``STATUS.FLUSHING`` is high from the reset until then, and the engine cannot start before it. A core reset while an earlier answer is owed therefore keeps FLUSHING high through that answer, the flush beat that follows it and the answer to that beat, and every beat up to the last of them is discarded, including the bins of any frame sent before the reset. A core reset that overlaps a reset of the APB domain (Resets) sets ``flush_owed``, because the detector cannot tell power-up from a later reset of both domains, after which an FFT engine that was not reset may still owe the answer to an earlier flush. It also loads ``flush_guard`` with the latency limit of the FFT link (14,000 cycles at LANES = 6, FFT link). The guard counts down in every cycle in which ``fft_in_tready`` is high, a flush answer clears it, and ``flush_owed`` also falls in the cycle in which it runs out. An answer owed from before the reset comes before that: its beat moved before the reset, and the guard counts only cycles in which the engine could give it, so that it runs out only after the limit has passed since that beat. After resets of both domains the flush beat therefore moves once the owed answer has come or, where none comes, as at power-up with the engine reset too, once the guard has run out, and FLUSHING falls with the answer to that beat. At power-up FLUSHING thus stays high for the latency limit, in cycles with ``fft_in_tready`` high, and the engine's answer to the flush: at LANES = 6 about 14,000 cycles (119 us) and that answer's latency after the core's reset ends.
 
 Stall
 =====
@@ -446,9 +446,9 @@ Resets
 
 Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a two-stage synchronizer in its own domain, on assertion and on release, and used as a synchronous reset. The synchronized core reset is registered once more for each unit, so that no reset net spans the die, and the core domain therefore enters and leaves reset on the third ``core_clk`` edge after ``core_rst_n`` changes. Port outputs registered in the core domain follow on the fourth edge, and the testbench allows five. Every output therefore changes on a clock edge, also when a reset begins, and the clock must run during reset. In ``test_mode`` the synchronizers are held released.
 
-* A reset of the core domain alone clears the engine, the registers of the core domain except ``flush_owed``, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
+* A reset of the core domain alone clears the engine, the registers of the core domain except ``flush_owed`` and ``flush_guard``, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
 * A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.
-* Resets of both domains that overlap also clear ``flush_owed`` (Acquisition sequence), as at power-up, because the FFT engine is taken to be reset with the block. The core sees the APB reset through the APB side's out-of-reset state, which is low during an APB reset and for three ``apb_clk`` cycles after it, synchronized into the core domain by two flops that no reset clears. ``flush_owed`` is cleared in a ``core_clk`` cycle in which the core is in reset and that synchronized state is low.
+* Resets of both domains that overlap reset the block as at power-up, and set ``flush_owed`` and load ``flush_guard`` with the latency limit of the FFT link (Acquisition sequence), because the FFT engine may or may not have been reset with the block. The core sees the APB reset through the APB side's out-of-reset state, which is low during an APB reset and for three ``apb_clk`` cycles after it, synchronized into the core domain by two flops that no reset clears. ``flush_owed`` is set and ``flush_guard`` loaded in every ``core_clk`` cycle in which the core is in reset and that synchronized state is low, so also by a core reset that begins within those three cycles after an APB reset.
 * The pass-through stages have no reset and keep their two cycles of latency through either reset.
 
 Clocks and modes
@@ -483,7 +483,7 @@ Units
    * - Module
      - Contents
    * - ``prd``
-     - top: port registers, reset synchronizers, stall, ``flush_owed``, wiring
+     - top: port registers, reset synchronizers, stall, ``flush_owed`` and ``flush_guard``, wiring
    * - ``prd_front``
      - ``prd_smp_in`` (FIFO), ``prd_hist`` (ring, frame schedule, overrun check, ``u_hist0`` to ``u_hist2``), ``prd_gcorr`` (correlators, detection, CORDIC), ``prd_fft_tx`` (rotator, frames, 16-entry product FIFO, two-entry output buffer), ``prd_sincos``
    * - ``prd_engine``

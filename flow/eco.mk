@@ -61,13 +61,14 @@ $$($(2)_FLOW)/prd_synth.v: $$(call $(3)_stamp,$$($(2)_SRC)/design.json $$($(2)_R
 	@cat $$($(2)_FLOW)/reports/synth_cells.txt
 
 # plan against the routed netlist of the start
-$$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.v $$($(2)_FLOW)/prd_synth.v flow/eco_plan.py$(if $($(2)_NEIGHBOURS), $$(FLOW)/reports/scan_chains.txt))
+$$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.v $$($(2)_FLOW)/prd_synth.v flow/eco_plan.py$(if $($(2)_NEIGHBOURS), $(or $($(2)_SCAN_START),$$(FLOW)/reports/scan_chains.txt)))
 	@mkdir -p $$($(2)_FLOW)/reports
 	$$(PYTHON) flow/eco_plan.py --prefix $(1) --routed $$($(4))/final.v --new $$($(2)_FLOW)/prd_synth.v --liberty $$(ECO_LIBERTY) $(backslash)
 	$(if $($(2)_PROVE),    --prove $$($(2)_PROVE) $(backslash)
 	)$(if $($(2)_SCAN_TO_BUFFER),    --scan-to-buffer $(backslash)
+	)$(if $($(2)_DEFER),    --defer-registers $(backslash)
 	)$(foreach neighbour,$($(2)_NEIGHBOURS),    --neighbour '$(neighbour)' $(backslash)
-	)$(if $($(2)_NEIGHBOURS),    --scan-report $$(FLOW)/reports/scan_chains.txt $$($(2)_SCAN_REPORT) $(backslash)
+	)$(if $($(2)_NEIGHBOURS),    --scan-report $(or $($(2)_SCAN_START),$$(FLOW)/reports/scan_chains.txt) $$($(2)_SCAN_REPORT) $(backslash)
 	)    --tcl $$@.new --report $$($(2)_FLOW)/reports/$(1)_plan.txt > $$($(2)_FLOW)/logs/$(1)_plan.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_plan.log; exit 1; }
 	@mv $$@.new $$@
@@ -244,6 +245,32 @@ ECO5_NEIGHBOURS := flush_owed=fft_in_tready,u_fft_rx.in_frame,u_fft_rx.port_vali
     u_cdc.u_apb_up_core.stage1=u_cdc.apb_up_sync,u_cdc.req_sync,u_cdc.u_sync_core.stage1[1],u_cdc.u_sync_core.stage1[0] \
     u_cdc.u_apb_up_core.stage2=u_cdc.apb_up_sync,u_cdc.req_sync,u_cdc.u_sync_core.stage1[1],u_cdc.u_sync_core.stage1[0]
 $(eval $(call eco_flow,eco5,ECO5,eco5,ECO4_FLOW,eco4))
+
+# ECO 6, release 1.7, on the final database of 1.6
+ECO6 := build/eco6
+ECO6_PATCHES := $(ECO5_PATCHES) eco/eco6_rtl.patch eco/eco6_tb.patch
+ECO6_PICTURE := runs/r20_eco6_cells.png
+ECO6_PROVE := $(ECO4_PROVE)
+ECO6_BUFFER := yes
+# As in ECO 5, spliced wires over 200 um are split and the paths within 20 ps of zero are sized on
+# extracted wires. The stamps do not cover ECO6_WIRE: remove eco.odb after changing it.
+ECO6_WIRE := 200
+ECO6_TIMING := 0.02
+# The fourteen bits of flush_guard follow flush_owed on its chain. Their clocks and scan enables
+# are those of registers with a free load (fanout below 8 in 1.6) near the FFT input ports at the
+# west edge, whose port register fft_in_tready and flush answer they read. Clocks, all ungated
+# leaves (within 250 um of flush_owed there is none but its own): flush_owed's, then those of
+# u_fft_rx.port_user[4], port_data[22], port_data[2], port_data[10] and port_data[16], with four,
+# four, three, three, two and one free loads. Scan enables: flush_owed's (six free),
+# fft_in_tready's (three) and u_fft_rx.port_data[0]'s (five). The plan starts from ECO 5's chain
+# report, which holds ECO 5's three registers.
+ECO6_SCAN_START := build/eco5/flow/reports/scan_chains.txt
+# The bits of flush_guard share the cells of the counter's decrement, which the plan builds once
+# only when the registers' inputs are built after the cone that reached them (174 cells without).
+ECO6_DEFER := yes
+ECO6_GUARD_NEIGHBOURS := flush_owed,u_fft_rx.port_user[4],u_fft_rx.port_data[22],u_fft_rx.port_data[2],u_fft_rx.port_data[10],u_fft_rx.port_data[16],fft_in_tready,u_fft_rx.port_data[0]
+ECO6_NEIGHBOURS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13,flush_guard[$(bit)]=$(ECO6_GUARD_NEIGHBOURS))
+$(eval $(call eco_flow,eco6,ECO6,eco6,ECO5_FLOW,eco5))
 
 # the DONE slot figures of R15
 # A copy of ECO 3's sources under build/done_slots takes run done_slots

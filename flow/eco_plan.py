@@ -12,6 +12,8 @@ SAT where the random words find them equal.
 A register of the new netlist only is added as the scan twin of its cell, under its own name, on
 the clock and scan enable nets of a neighbour named with --neighbour, and joins the scan chain
 just ahead of the neighbour's successor. --scan-report then writes the chain report with it.
+With --defer-registers the inputs of an added register are built after the cone that reached
+it, so that registers whose cones share logic (the bits of a counter) share its cells.
 """
 
 import argparse
@@ -394,6 +396,8 @@ def main():
     parser.add_argument("--prove", help="pattern of endpoints that are proved by sat where the random words find them equal")
     parser.add_argument("--scan-to-buffer", action="store_true",
                         help="a source still over the fanout limit through its buffer hands its scan loads to it")
+    parser.add_argument("--defer-registers", action="store_true",
+                        help="build an added register's inputs once the cone that reached it is complete")
     parser.add_argument("--neighbour", action="append", default=[], metavar="NEW=REGISTER[,REGISTER...]",
                         help="a register of the new netlist only, and registers of the routed netlist whose clock "
                              "and scan enable it takes, the first with room on both; it follows that one on its chain")
@@ -601,12 +605,27 @@ def main():
             added.append((register, result, connections))
             added_loads[connections["CLK"]] += 1
             added_loads[connections["SCE"]] += 1
+            if args.defer_registers:
+                deferred.append((master, pins, connections))
+            else:
+                register_inputs(master, pins, connections)
+            return result
+
+        def register_inputs(master, pins, connections):
             for pin, input_net in sorted(pins.items()):
                 if pin == "CLK" or pin_info(library[master], pin)[0] == "output":
                     continue
                 connections[pin] = build(input_net)
                 added_loads[connections[pin]] += 1
-            return result
+
+        # With --defer-registers an added register's inputs are built once the cone being built
+        # is complete, so that a net of that cone is never built twice, as it would be when the
+        # register's own cone reached it again while it was still on the stack.
+        deferred = []
+
+        def build_deferred():
+            while deferred:
+                register_inputs(*deferred.pop(0))
 
         def build(net):
             if net in built:
@@ -673,6 +692,7 @@ def main():
             if len(instances) != 1:
                 raise SystemExit(f"register {register}: {len(instances)} cells in the routed netlist")
             net = build(new_endpoints[original])
+            build_deferred()
             added_loads[net] += 1
             rewired.append((instances[0], pin, net, routed_endpoints[key]))
 
@@ -680,6 +700,7 @@ def main():
         for cell, (master, pins) in sorted(new.cells.items()):
             if register_key(cell) in chosen and library[master]["sequential"] and pins["Q"] not in built:
                 build(pins["Q"])
+                build_deferred()
         scan_inputs = {}
         for register, result, connections in added:
             follower, original = successor(chosen[register])

@@ -95,29 +95,27 @@ max = 12.0
 figure = "cell_area_um2"
 max = 1200000
 
-# Own targets of the ECO, bounded from the plan (build/eco5/flow/reports/eco5_plan.txt): three
-# register inputs change (bit 0 of u_front.u_fft_tx.length, u_seq.state[6] and u_seq.state[11]),
-# and three registers are added (flush_owed and the two stages of u_cdc.u_apb_up_core), which
-# with their cones and the old cones' replacements need 22 cells of the patched synthesis, a tie
-# cell among them. 29 nets of 1.5 are reused, and 36 nets of 1.5 in all are read by the new cells,
-# the clock leaves and scan enables of the new registers and the scan inputs that they take over
-# among them.
-# cells_added: the 22 cells, one repair buffer for each 200 um of the half-perimeter of the
-# signal nets that the splice routed again (21,398 um in build/eco5/flow/route.odb, 107), since the
-# repair splits those nets at that length, and one delay cell or antenna diode for each of the 58
-# nets that gain a pin (22 new nets and 36 nets of 1.5). The first bound, 80, had no term for the
-# split wires, and R19's build, whose repair split them with 81 buffers, added 106 cells.
+# Own targets of the ECO, bounded from the plan (build/eco5/flow/reports/eco5_plan.txt) before the
+# build: three register inputs change (bit 0 of u_front.u_fft_tx.length, u_seq.state[6] and
+# u_seq.state[11]), and three registers are added (flush_owed and the two stages of
+# u_cdc.u_apb_up_core), which with their cones and the old cones' replacements need 22 cells of the
+# patched synthesis, a tie cell among them. 29 nets of 1.5 are reused, and 36 nets of 1.5 in all
+# are read by the new cells, the clock leaves and scan enables of the new registers and the scan
+# inputs that they take over among them.
+# R19's build missed cells_added and nets_rerouted; both misses are listed in signoff/pending.
+# cells_added: the 22 cells, and one repair buffer, delay cell or antenna diode for each of the 58
+# nets that gain a pin (22 new nets and 36 nets of 1.5)
 [[goal]]
 figure = "cells_added"
-max = 187
+max = 80
 
 # cells_removed: the old cones hold at most as many cells as the new ones
 [[goal]]
 figure = "cells_removed"
 max = 22
 
-# cells_resized: repairs size only drivers on paths that the patch changed, and the timing stage
-# cells on the paths that the rerouting moved within 20 ps of zero, at most one for each new cell
+# cells_resized: repairs size only drivers on paths that the patch changed, at most one for each
+# new cell
 [[goal]]
 figure = "cells_resized"
 max = 22
@@ -129,11 +127,9 @@ figure = "cells_moved"
 max = 0
 
 # nets_rerouted: the nets whose pins the splice changes (22 new, 36 that gain a load, the three
-# old endpoint nets, and at most two inputs of each removed cell, 44), 105 in all, one net for each
-# of the 107 buffers and 58 other repair cells that cells_added allows, and the neighbours whose
-# wires the detailed router moves, taken as 1.6 times that count as in ECO 3 and ECO 4. The first
-# bounds, 168 and 261, left out the repair cells' nets or the split wires, and R19's build rerouted
-# 278 nets.
+# old endpoint nets, and at most two inputs of each removed cell, 44), 105 in all, and the
+# neighbours whose wires the detailed router moves, taken as 1.6 times that count as in ECO 3 and
+# ECO 4; repair buffers are bounded by the figures above and take their share
 [[goal]]
 figure = "nets_rerouted"
-max = 432
+max = 168
