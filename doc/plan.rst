@@ -156,7 +156,7 @@ Every transform is one frame on the FFT output stream and one frame back on the 
 
 The engine returns N bins for each transform in order of index, with one block exponent for the whole frame on ``fft_in_tuser`` and ``fft_in_tlast`` on the last bin. A bin times 2^e is the transform sum of the frame's N beats x[m], ``X[j] = sum x[m] exp(-2 pi i j m / N)`` over m = 0 to N - 1 for a forward frame and the same with a positive exponent for an inverse frame, with no 1/N or other scaling, to within the rounding of the 16-bit bin. The exponent e is the smallest with which every bin of the frame fits 16 signed bits. An engine that scales the transform (by 1/N, for example) must add that scale to e, because smaller bins round the P1 differential products to zero. A flush frame ends any partial input frame in the engine, which discards it. After the output of every earlier complete frame, the engine answers a flush with one beat with ``fft_in_tlast`` high and ``fft_in_tuser = 31``. Exponent 31 appears in no other beat. The detector takes a beat with exponent 31 as a flush answer in every mode, never as a bin or the end of a frame. It sends a flush beat only while no flush answer is owed, so the engine owes at most one at a time, and which answer ends the flush wait is given under Acquisition sequence. The longest gap between two bins inside a frame is 32 cycles.
 
-The engine must return the first bin of a frame within the latency limit below, counted from the cycle in which the frame's last beat moves. A flush answer is the first bin of its flush frame. Cycles in which the engine pauses inside an answer or holds ``fft_out_tready`` low count against the limit. The limit comes from the history deadline of bootstrap symbol 1. Its forward frame starts only after the forward frame of symbol 0, the offset search and the inverse frame of symbol 0, so two latencies come before its first read. That read, of sample ``s0 + 4096``, is late once wcount reaches ``s0 + 7166``, which is 4,030 samples or 77,070 cycles after the detection at wcount = ``s0 + 3136``. In that time the detector needs 8,192 cycles for the forward frame, 2,048 cycles each for its bins, the product frame and the inverse values, ``ceil(129 / LANES)`` offset passes of 1,500 + LANES cycles, and about 100 cycles for pipelines and records. The two latencies may take the rest. The limits are that half rounded down to 500 cycles, which leaves 1,000 to 1,500 cycles of the deadline for a sample source up to about 1% fast. P1 and bootstrap symbols 2 and 3 leave more time.
+The engine must return the first bin of a frame within the latency limit below, counted from the cycle in which the frame's last beat moves. A flush answer is the first bin of its flush frame. Cycles in which the engine pauses inside an answer or holds ``fft_out_tready`` low count against the limit, and cycles in which ``fft_in_tready`` is low, as during a reset of the core domain, do not, since the engine cannot give a bin in them. The limit comes from the history deadline of bootstrap symbol 1. Its forward frame starts only after the forward frame of symbol 0, the offset search and the inverse frame of symbol 0, so two latencies come before its first read. That read, of sample ``s0 + 4096``, is late once wcount reaches ``s0 + 7166``, which is 4,030 samples or 77,070 cycles after the detection at wcount = ``s0 + 3136``. In that time the detector needs 8,192 cycles for the forward frame, 2,048 cycles each for its bins, the product frame and the inverse values, ``ceil(129 / LANES)`` offset passes of 1,500 + LANES cycles, and about 100 cycles for pipelines and records. The two latencies may take the rest. The limits are that half rounded down to 500 cycles, which leaves 1,000 to 1,500 cycles of the deadline for a sample source up to about 1% fast. P1 and bootstrap symbols 2 and 3 leave more time.
 
 .. list-table::
    :header-rows: 1
@@ -728,3 +728,12 @@ ECO 1 to ECO 4 add no register, and their plan stops on a register of the new ne
 ``flush_owed``'s cone joins the FFT output pins to the FFT input pins 480 um north and to FFT transmit and the sequencer about 1.1 mm east. ECO 5's repair (``PRD_ECO_WIRE``) therefore splits the spliced wires longer than 200 um, times them with the layers' full capacitance rather than the scaled capacitance of global routes, and estimates the wires again at the start of every round, so that a cell put back at its old size is timed as such. A stage of its own, ``flow/eco_timing.tcl``, then extracts the repaired database and sizes cells of the paths within 20 ps of zero one at a time, each only where it improves the worst setup slack, keeps hold met and stays in place, because the detailed router's rerouting of neighbours can cost paths of the start a few picoseconds that no estimate shows. ECO 1 to ECO 4 run neither.
 
 The change cannot be made in metal only, for the reasons of ECO 2. ``make eco5-layers`` lists the layers that change against 1.5 (integration notes, Release 1.6). Sign-off's configuration ``signoff/prd_eco5.toml`` has the same limits, the design patched ten times, and a ``[frozen]`` table whose start is 1.5's final database, with the new registers among the cells excepted from the clock tree.
+
+Functional ECO of release 1.7
+-----------------------------
+
+Release 1.7 adds ``flush_guard`` (Acquisition sequence) as a sixth ECO, on the routed database of release 1.6 (``build/eco5/flow/final.odb``). Its patches ``eco/eco6_rtl.patch`` and ``eco/eco6_tb.patch`` apply after 1.6's ten, to a copy under ``build/eco6/src`` (``make eco6-source``). The RTL patch changes only the top: resets of both domains now set ``flush_owed`` and load the 14 bits of ``flush_guard`` with the latency limit of the FFT link, and ``flush_owed`` also falls when the guard runs out. In the netlist one register input changes, ``flush_owed``'s, and the fourteen bits of ``flush_guard`` are added, which with their cones take 96 cells of the patched synthesis.
+
+The new registers follow ``flush_owed`` on chain 1. There is no ungated clock leaf with a free load within 250 um of ``flush_owed``, so they take the ungated leaves of the FFT input's port registers at the west edge, beside the ports whose values their cones read (``ECO6_NEIGHBOURS`` in ``flow/eco.mk``). The bits of a counter read each other's values, so the plan, building the cone of one bit, reaches the next bit's register while a shared net of the decrement is still being built, and built that net again for each bit: 174 cells. With ``--defer-registers`` it builds an added register's inputs once the cone that reached it is complete, so the bits share the decrement's cells. The option changes nothing in the plans of ECO 1 to ECO 5, which do not use it. The plan starts from ECO 5's chain report (``ECO6_SCAN_START``). The repair and the timing stage are those of ECO 5, with the same 200 um and 20 ps.
+
+The change cannot be made in metal only, for the reasons of ECO 2. ``make eco6-layers`` lists the layers that change against 1.6 (integration notes, Release 1.7). Sign-off's configuration ``signoff/prd_eco6.toml`` has the same limits, the design patched twelve times, and a ``[frozen]`` table whose start is 1.6's final database, with the new registers among the cells excepted from the clock tree.

@@ -208,12 +208,12 @@ R19 rebuilt ECO 1 to ECO 4 byte-equal to R18's and built ECO 5 on them, in the w
 
     SIGNOFF FAIL prd_eco5 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
 
-The figures of R19: setup +0.0333 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.152 ns slow; power 26.02 mW and clock network power 7.963 mW (estimates, as above); cell area 1,104,482 um2; static IR drop 0.0965%; stall group +0.291 ns; clock slew 104.8 ps and port register skew 0.115 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.47%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.5's final database: 106 cells added (goal at most 187), 7 removed (22), 7 resized (22), 0 moved (0), 278 nets rerouted (432); the goals of the two first were rewritten after the build (:doc:`../runs/r19_eco5`). 1.6 replaces 1.5 at the chip (:doc:`integration`, Release 1.6). Release 1.6 has not been rebuilt by one ``make signoff`` from a clean clone.
+The figures of R19: setup +0.0333 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.152 ns slow; power 26.02 mW and clock network power 7.963 mW (estimates, as above); cell area 1,104,482 um2; static IR drop 0.0965%; stall group +0.291 ns; clock slew 104.8 ps and port register skew 0.115 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.47%) and frozen (7 of 7) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.5's final database, with the goals that the plan gave before the build: 106 cells added (goal at most 80, missed), 7 removed (22), 7 resized (22), 0 moved (0), 278 nets rerouted (168, missed). The two misses are listed in ``signoff/pending``: the bounds had no term for the repair's 81 buffers on spliced wires over 200 um and their nets (:doc:`../runs/r19_eco5`). 1.6 replaces 1.5 at the chip (:doc:`integration`, Release 1.6). Release 1.6 has not been rebuilt by one ``make signoff`` from a clean clone.
 
 Figures of the ECO releases
 ===========================
 
-The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.5, each from its release run, were:
+The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.6, each from its release run, were:
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1.3 (R14, 90edb46)
      - 1.4 (R15, 10a46da)
      - 1.5 (R18, 9f27514)
+     - 1.6 (R19, 3aa012d)
      - Source
    * - Setup, core_clk, slow
      - 8.51 ns, 5% OCV, 255 ps uncertainty
@@ -231,6 +232,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0007 ns (typical +1.512, fast +1.702)
+     - +0.0333 ns (typical +1.512, fast +1.702)
      - ``signoff`` slack
    * - Hold, fast / slow
      - 50 ps uncertainty
@@ -238,6 +240,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0498 / +0.165 ns
      - +0.0467 / +0.164 ns
      - +0.0484 / +0.160 ns
+     - +0.0511 / +0.152 ns
      - ``signoff`` slack
    * - Stall group setup
      - met at slow
@@ -245,9 +248,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.465 ns, 1,420 endpoints
      - +0.157 ns, 1,420 endpoints
      - +0.302 ns, 1,420 endpoints
+     - +0.291 ns, 1,420 endpoints
      - ``make stall-report``
    * - Placement stage setup
      - within 0.43 ns
+     - 1.1's placement
      - 1.1's placement
      - 1.1's placement
      - 1.1's placement
@@ -259,9 +264,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.051 / +0.050 ns
      - +0.051 / +0.047 ns
      - +0.001 / +0.048 ns
+     - +0.033 / +0.051 ns
      - flow's last stage
    * - Longest pass
      - 1,520 cycles
+     - 1,515
      - 1,515
      - 1,515
      - 1,515
@@ -273,6 +280,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 33,173
      - 33,173
      - 33,173
+     - 33,173
      - bench workload
    * - Logic cells
      - 59,000 planned, 62,000 ceiling
@@ -280,13 +288,15 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 58,641
      - 58,106 (``signoff`` size 58,039)
      - 58,224 (``signoff`` size 58,175)
-     - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702 and 58,596
+     - 58,780 (``signoff`` size 58,713)
+     - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702, 58,596 and 58,713
    * - Power
      - 30.0 mW
      - 25.97 mW
      - 25.97 mW
      - 25.97 mW
      - 25.98 mW
+     - 26.02 mW
      - ``signoff`` power
    * - Clock network power
      - 12.0 mW
@@ -294,6 +304,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 7.934 mW
      - 7.936 mW
      - 7.945 mW
+     - 7.963 mW
      - ``signoff`` power
    * - Cell area
      - 1,200,000 um2
@@ -301,9 +312,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1,101,941 um2
      - 1,102,214 um2
      - 1,102,524 um2
+     - 1,104,482 um2
      - ``signoff`` placement
    * - Macro area
      - at least 900,600 um2
+     - 900,614 um2
      - 900,614 um2
      - 900,614 um2
      - 900,614 um2
@@ -315,8 +328,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 51.89%, met
      - 51.9%, met
      - 51.9%, met
+     - 52.0%, met
      - ``signoff`` placement, goals
    * - Overflow, router markers, antenna
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
@@ -329,6 +344,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 2.360 / 0.852 ns
      - 2.361 / 0.853 ns
      - 2.364 / 0.839 ns
+     - 2.372 / 0.842 ns
      - ``make clock-report``
    * - Clock slew / port register skew
      - 150 ps / 0.5 ns
@@ -336,8 +352,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 113.99 ps / 0.117 ns
      - 113.99 ps / 0.116 ns
      - 104.7 ps / 0.118 ns
+     - 104.8 ps / 0.115 ns
      - ``signoff`` clocks
    * - Electrical, crossings
+     - met, pass
      - met, pass
      - met, pass
      - met, pass
@@ -350,9 +368,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - pass (rtl, equiv, gatesim 24 of 24)
      - rtl and equiv pass; gatesim 24 of 24 in R15; 22 of 24 in R17, where run ``overflow_cont`` fails on the defect with CONT on both netlists, as in RTL, and run ``overflow`` passes
      - rtl, equiv and gatesim (24 of 24) pass
+     - rtl, equiv and gatesim (24 of 24) pass
      - ``signoff`` rtl, equiv, gatesim
    * - Static IR drop
      - 2%
+     - 0.0965%
      - 0.0965%
      - 0.0965%
      - 0.0965%
@@ -364,6 +384,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - clean, all three databases
      - clean
      - clean
+     - clean
      - ``signoff`` drc, lvs
    * - Coverage
      - 90% lines and branches
@@ -371,12 +392,14 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 99.06% / 97.37%
      - 99.07% / 97.46% (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
      - 99.07% / 97.46%
+     - 99.07% / 97.47%
      - ``signoff`` coverage
    * - Mutants
      - 26 of 30
      - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
+     - 25 of 30, open
      - 25 of 30, open
      - ``signoff`` mutants
 

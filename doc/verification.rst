@@ -373,6 +373,35 @@ Not run or not checked:
 * An FFT engine that loses an owed flush answer, for example because it is reset alone, leaves the next flush beat waiting, FLUSHING high and CTRL.ENABLE without effect until both resets of the block overlap. No trial drives it, and the integration notes ask that the engine be reset only with the block.
 * Trial 7 has no acquisition of its own and relies on the full case that ends the run.
 
+Release 1.7
+===========
+
+The testbench of 1.7 is that of 1.6 with ``eco/eco6_tb.patch`` applied after ``eco/eco5_tb.patch``, and its RTL is that of 1.6 with ``eco/eco6_rtl.patch`` applied after ``eco/eco5_rtl.patch``. ``make eco6-source`` writes them to ``build/eco6/src``. The patch adds three trials to run ``core_reset`` and changes 1.6's trial of overlapping resets, whose number is now 8. The trials run in the order of their numbers, 5 to 10, and the ``p1_short`` case ends the run.
+
+Overlapping resets with an FFT engine that is not reset
+--------------------------------------------------------
+
+Trial 7 is trial 5 with its second reset replaced by resets of both domains. A core reset sends a flush frame whose answer is held. 500 cycles later ``apb_rst_n`` is driven low for 10 ``apb_clk`` cycles and ``core_rst_n`` for 16 ``core_clk`` cycles, starting together, and the engine model is not reset, so it still owes the held answer. Held answers are given one at a time until FLUSHING falls, a ``p1_short`` acquisition starts, and a core reset alone comes right after the last beat of its forward frame, whose bins are held. The held answers are again given until FLUSHING falls, a ``noise_zero`` acquisition follows, and any answer still held is given once its forward frame has been sent. Every FFT output beat and record must be the case's. After the case, FLUSHING must have fallen after two flush frames and two flush answers, with no answer owed at either fall nor when the ``noise_zero`` frame began.
+
+Trial 8 is 1.6's trial 7 with the engine model reset with the block, so the held answer never comes, but with the core's reset lasting 22,000 cycles, longer than the guard at any LANES. For 13,800 cycles after ``core_rst_n`` rises no flush frame may move and FLUSHING must read high. The flush frame must then move between 14,000 and 21,200 cycles after ``core_rst_n`` rises, the latency limit at LANES = 6 to 10 (the bench does not know LANES), FLUSHING must stay high for 1,000 cycles while its answer is held and read low once it has been given.
+
+Trial 9 gives the owed answer 12,000 cycles after the overlapping resets, within the latency limit of its beat. The next flush frame must move only after it, and its answer is held until 21,200 cycles after the resets, past the guard at any LANES. A core reset alone then comes, and for 2,000 cycles no flush frame may move and FLUSHING must read high. That answer and the last one are then given, and the engine must become idle with nothing owed.
+
+Trial 10 drives the overlapping resets with the core's reset lasting 22,000 cycles and the engine not reset. No flush frame may move for 2,000 cycles after ``core_rst_n`` rises, since the engine could not give the answer while ``fft_in_tready`` was low; the answer is then given, and the next flush frame must move only after it.
+
+On 1.6's RTL run ``core_reset`` fails in trial 7::
+
+    BENCH FAIL result record 1: expected 00300000000000ffc0, got 003000000e51b3fff7
+
+The overlapping resets cleared ``flush_owed``, so the second flush frame moved at once, the first answer ended the wait, the flush frame of the third reset moved at once and its wait ended on the second answer, and the ``noise_zero`` acquisition took the bins of the ``p1_short`` frame as its own. On copies of 1.7's sources outside the repository, each weakened in one way, the run failed as follows: with a guard of 1,000 cycles, trial 7 with the same record; with a flush answer that does not clear the guard, trial 9 with ``core reset 9: a flush frame moved while the answer to the flush after the overlapping resets was owed``; with the guard counting also while ``fft_in_tready`` is low, trial 8 with ``core reset 8: no flush frame within 21200 cycles of the overlapping resets``, because the guard reaches its end during the reset, where it cannot clear the flag; and with that and the end of the guard not waiting for ``fft_in_tready`` either, trial 8 with ``core reset 8: a flush frame moved while the latency limit of the FFT link had not passed``. Trial 10 fails on none of these copies; it checks the described behaviour of a long reset with the engine not reset.
+
+Not run or not checked:
+
+* The trials try one order of release, the core domain first while the APB reset is still asserted, as in 1.6.
+* The ECO's netlist can set ``flush_owed`` and load ``flush_guard`` in scan capture where the RTL does not, for the reason given under release 1.6. No run covers ``test_mode``.
+* An FFT engine that loses an owed flush answer without resets of both domains, for example because it is reset alone, leaves FLUSHING high until both resets of the block overlap and the guard has run out after them. No trial drives it.
+* Power-up with the engine reset takes the guard of about 14,000 cycles before the flush beat in every run, which lengthens each run by about 0.12 ms of simulated time.
+
 Timing reports
 ==============
 

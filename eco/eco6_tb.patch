@@ -22,7 +22,7 @@
          longint core_released;
          logic [31:0] value;
          logic [63:0] word;
-@@ -2774,17 +2782,85 @@
+@@ -2774,23 +2782,93 @@
          $display("core reset 6: second flush frame sent after the first answer, FLUSHING fell with its own answer");
          run_case();
  
@@ -100,6 +100,8 @@
 +        // Core and APB resets that overlap while a flush answer is owed. The FFT engine is reset
 +        // with the block and never gives that answer, so the next flush beat waits for the latency
 +        // limit of the FFT link and no longer, and FLUSHING must fall with the answer to that flush.
++        // The core's reset lasts longer than the guard of every LANES, whose cycles count only once
++        // it has ended.
 +        flushes_before = flushes_seen;
 +        answered_before = flushes_answered;
 +        flush_hold = 1'b1;
@@ -112,7 +114,14 @@
          apb_write(REG_SCRATCH, 32'h5A5A_A5A5);
  
          fork
-@@ -2800,26 +2876,32 @@
+             reset_pulse(1'b1, 0.30, 10);
+             begin
+-                reset_pulse(1'b0, 0.60, 16);
++                reset_pulse(1'b0, 0.60, FLUSH_GUARD_MAX + 1000);
+                 core_released = core_cycle;
+             end
+             begin
+@@ -2800,26 +2878,101 @@
          join
          apb_access(1'b0, REG_SCRATCH, 0, value, error, completed, 1'b1);
          if (!completed || error || value != 0)
@@ -149,6 +158,75 @@
                             value, error));
 -        $display("core reset 7: flush frame %0d cycles after core_rst_n rose, FLUSHING fell with its answer", flush_delay);
 +        $display("core reset 8: flush frame %0d cycles after core_rst_n rose, FLUSHING fell with its answer", flush_delay);
++
++        // Core and APB resets that overlap while a flush answer is owed, with an FFT engine that
++        // is not reset. Its answer comes 12,000 cycles after the resets, within the latency limit
++        // of its beat, and the answer to the flush beat that follows is held until the guard of
++        // every LANES has run out. A core reset alone then comes while that answer is owed, and
++        // its flush beat must wait for it: the first answer ended the guard.
++        flushes_before = flushes_seen;
++        answered_before = flushes_answered;
++        flush_hold = 1'b1;
++        reset_pulse(1'b0, 0.30, 4);
++        wait_flush_frames(flushes_before + 1, "core reset 9: no flush frame after the first reset");
++        wait_core(500);
++        fork
++            reset_pulse(1'b1, 0.30, 10);
++            begin
++                reset_pulse(1'b0, 0.60, 16);
++                core_released = core_cycle;
++            end
++        join
++        check_flushing_held(12000, flushes_before + 1, "core reset 9", "the first flush answer was owed");
++        if (answers.size() != 1 || !held_first())
++            fail($sformatf("core reset 9: %0d FFT answers queued, expected the first flush answer alone", answers.size()));
++        answers[0].ready = core_cycle;
++        wait_flush_frames(flushes_before + 2, "core reset 9: no flush frame after the first answer");
++        while (core_cycle < core_released + FLUSH_GUARD_MAX + 200)
++            wait_core(16);
++        reset_pulse(1'b0, 0.30, 4);
++        check_flushing_held(2000, flushes_before + 2, "core reset 9",
++                            "the answer to the flush after the overlapping resets was owed");
++        if (answers.size() != 1 || !held_first())
++            fail($sformatf("core reset 9: %0d FFT answers queued, expected the second flush answer alone", answers.size()));
++        answers[0].ready = core_cycle;
++        wait_flush_frames(flushes_before + 3, "core reset 9: no flush frame after the second answer");
++        check_flushing_held(1000, flushes_before + 3, "core reset 9", "the answer to its flush was held");
++        answers[0].ready = core_cycle;
++        flush_hold = 1'b0;
++        wait_idle();
++        if (flushes_answered != answered_before + 3 || answers.size() != 0)
++            fail($sformatf("core reset 9: %0d flush answers and %0d FFT answers queued once the engine was idle",
++                           flushes_answered - answered_before, answers.size()));
++        $display("core reset 9: the flush after a core reset waited for the answer owed from before it");
++
++        // Core and APB resets that overlap while a flush answer is owed, the core's reset lasting
++        // longer than the guard of every LANES. The engine cannot give the answer while
++        // fft_in_tready is low, so those cycles do not count against its latency, and the flush
++        // beat after the reset must still wait for that answer.
++        flushes_before = flushes_seen;
++        answered_before = flushes_answered;
++        flush_hold = 1'b1;
++        reset_pulse(1'b0, 0.30, 4);
++        wait_flush_frames(flushes_before + 1, "core reset 10: no flush frame after the first reset");
++        wait_core(500);
++        fork
++            reset_pulse(1'b1, 0.30, 10);
++            reset_pulse(1'b0, 0.60, FLUSH_GUARD_MAX + 1000);
++        join
++        check_flushing_held(2000, flushes_before + 1, "core reset 10", "the first flush answer was owed");
++        if (answers.size() != 1 || !held_first())
++            fail($sformatf("core reset 10: %0d FFT answers queued, expected the first flush answer alone", answers.size()));
++        answers[0].ready = core_cycle;
++        wait_flush_frames(flushes_before + 2, "core reset 10: no flush frame after the first answer");
++        check_flushing_held(1000, flushes_before + 2, "core reset 10", "the answer to its flush was held");
++        answers[0].ready = core_cycle;
++        flush_hold = 1'b0;
++        wait_idle();
++        if (flushes_answered != answered_before + 2 || answers.size() != 0)
++            fail($sformatf("core reset 10: %0d flush answers and %0d FFT answers queued once the engine was idle",
++                           flushes_answered - answered_before, answers.size()));
++        $display("core reset 10: the flush after a long core reset waited for the answer owed from before it");
  
          // full case after the resets
          start_case();

@@ -799,6 +799,11 @@ def main():
         stream.write("set eco_cells {\n")
         for name, master, connections, origin in new_cells:
             pairs = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
+            # the database escapes the brackets of a cell name, as read_verilog stores the
+            # synthesized cells, so that the SPEF and the netlist written from it name it alike
+            # (in braces, which keep the backslashes through Tcl's list parsing)
+            if "[" in name:
+                name = "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
             stream.write(f"    {{{name} {master} {{{pairs}}}}}\n")
         stream.write("}\nset eco_rewired {\n")
         for instance, pin, net, old_net in rewired:

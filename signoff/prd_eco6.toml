@@ -20,12 +20,13 @@ built = "build/eco6/views/prd_*.lib"
 # Release 1.6's routed database is the start. The splice (flow/eco_splice.tcl) removes the cells
 # of the old cone of flush_owed that the routed netlist of 1.6 shows have no other load, and adds
 # the fourteen flip-flops of flush_guard on clock leaves of 1.6, which the clock tree's comparison
-# excepts. Fill cells are not compared.
+# excepts, as it excepts the buffer of the leaf that takes four of them, which the repair sized up
+# in place (build/eco6/flow/logs/eco6_repair.log). Fill cells are not compared.
 [frozen]
 start = "build/eco5/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "cells of the old cone of flush_owed, left without a load by the new cone, and the fourteen new flip-flops, which add sinks to the clock tree"
+except = ["clkbuf_leaf_3_core_clk_regs", "eco5_cell_10", "eco5_cell_2", "eco5_cell_4", "wire37855", "wire37858", "wire37859", "wire37860", "wire37861", "wire37862", "wire37863", "wire37864", "wire37865", "wire37866", "wire37867", "wire37905", "wire37906", "wire37907", "flush_guard\\[0\\]$_SDFFE_PP0P_", "flush_guard\\[1\\]$_SDFFE_PP0P_", "flush_guard\\[2\\]$_SDFFE_PP0P_", "flush_guard\\[3\\]$_SDFFE_PP0P_", "flush_guard\\[4\\]$_SDFFE_PP1P_", "flush_guard\\[5\\]$_SDFFE_PP1P_", "flush_guard\\[6\\]$_SDFFE_PP0P_", "flush_guard\\[7\\]$_SDFFE_PP1P_", "flush_guard\\[8\\]$_SDFFE_PP0P_", "flush_guard\\[9\\]$_SDFFE_PP1P_", "flush_guard\\[10\\]$_SDFFE_PP1P_", "flush_guard\\[11\\]$_SDFFE_PP0P_", "flush_guard\\[12\\]$_SDFFE_PP1P_", "flush_guard\\[13\\]$_SDFFE_PP1P_"]
+reason = "cells of the old cone of flush_owed, left without a load by the new cone; the fourteen new flip-flops, which add sinks to the clock tree; and the buffer of clock leaf clknet_leaf_3_core_clk_regs, which the repair sized from buf_4 to buf_8 in place because its output was over a limit of the repair's check once it drove four of the new flip-flops besides its four sinks of 1.6"
 
 [[mode]]
 name = "func"
