@@ -149,7 +149,7 @@ Resets
 
 * ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. After it, the block sends a flush frame on the FFT link before anything else.
 * ``apb_rst_n`` alone: clears the APB slave, ``SCRATCH`` and the bridge's APB side, and holds ``apb_pready`` low. The core keeps its registers and the engine keeps running. In the first three ``apb_clk`` cycles after it, a core-side access waits rather than fails.
-* Both, overlapping: the block is reset as at power-up. It cannot tell power-up from a later reset of both domains, so it takes the FFT engine to owe a flush answer and holds its flush beat until that answer comes or until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, 14,000 cycles at LANES = 6 as built. The engine may be reset with the block or not. At power-up, where it is reset too, FLUSHING therefore stays high for about 14,000 ``core_clk`` cycles (119 us) and the engine's answer to the flush after the core's reset ends, and a start written meanwhile takes effect when it falls. Let both resets overlap for at least three ``core_clk`` edges while the clocks run. A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it either. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets of the block overlap and the latency limit has passed after them.
+* Both, overlapping: the block is reset as at power-up. It cannot tell power-up from a later reset of both domains, so it takes the FFT engine to owe a flush answer and holds its flush beat until that answer comes or until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, 14,000 cycles at LANES = 6 as built. The engine may be reset with the block or not. At power-up, where it is reset too, FLUSHING therefore stays high for about 14,000 ``core_clk`` cycles (119 us) and the engine's answer to the flush after the core's reset ends, a start written meanwhile takes effect when it falls, and the reference memory's window registers refuse accesses until then (interface, Registers). Let both resets overlap for at least three ``core_clk`` edges while the clocks run. A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it either. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets of the block overlap and the latency limit has passed after them.
 * The pass-through keeps running through either reset.
 
 FFT engine
@@ -158,7 +158,7 @@ FFT engine
 The FFT engine must follow the frame rules of the specification (FFT link):
 
 * bins returned in index order with one block exponent per frame, unscaled, so that a bin times 2^e is the transform sum of the frame's beats,
-* the first bin within the latency limit after the frame's last beat, 14,000 cycles at LANES = 6 as built, and likewise the answer to a flush frame,
+* the first bin within the latency limit after the frame's last beat, 14,000 cycles at LANES = 6 as built, and likewise the answer to a flush frame, not counting cycles in which ``fft_in_tready`` is low,
 * at most 32 cycles between two bins of a frame,
 * a flush frame answered after the output of every earlier frame with one beat of exponent 31,
 * a partial input frame discarded on a flush.
@@ -240,3 +240,17 @@ ECO 5 adds three flip-flops (``flush_owed`` and the two stages of ``u_cdc.u_apb_
 R19's sign-off measured 26.02 mW at the typical corner on the workload run (7.963 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0333 ns at the slow corner and hold slack +0.0511 ns at the fast corner. The timing models differ from 1.5's by a few picoseconds of clock arrival.
 
 .. include:: integration_clocks_eco5.inc
+
+Release 1.7
+===========
+
+Release 1.7 (commit 779adb2, run R20) is ECO 6 on the layout of release 1.6 and replaces 1.6. Pins, pin order, outline, supply straps and port budgets are 1.6's, and the LEF abstract is byte-equal to 1.6's. At the ports two cases change, both after resets of both domains:
+
+* Resets of both domains that overlap no longer take the FFT engine to owe no flush answer. The flush beat after them waits for an answer owed from before the resets or, where none comes, until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, and FLUSHING falls with the answer to the detector's own flush. 1.6 sent the flush beat at once and, with an engine that was not reset, ended the wait on the earlier answer, so after a further core reset the next acquisition could take a frame's bins as its own. The engine need no longer be reset whenever both resets of the block are asserted together.
+* At power-up, where the engine is reset too, FLUSHING stays high for about 14,000 ``core_clk`` cycles (119 us at LANES = 6) and the engine's answer to the flush, where 1.6 sent the flush at once. The reference memory's window registers refuse accesses, and a start written meanwhile takes effect, only once FLUSHING has fallen (Resets).
+
+ECO 6 adds fourteen flip-flops (``flush_guard``) on four ungated clock leaves of the FFT input's port registers, so the clock tree gains fourteen sinks, and scan chain 1 grows to 2,257 flip-flops with them after ``flush_owed``. Test patterns must be regenerated from 1.7's netlist. The change could not be made in metal only. ECO 6 adds 96 cells, fourteen flip-flops among them, and removes 17 (three logic cells of ECO 5 and 14 of its wire buffers), and its repairs add 25 buffers, size one driver on the new nets, size the buffer of the clock leaf that takes four of the new flip-flops from buf_4 to buf_8 in place, and size one buffer of 1.6 on a path that the rerouting had moved, so the front-end layers change as well as the metal and via layers along the rerouted nets. ``make eco6-layers`` lists 16 of the GDS's 34 layers as changed against 1.6: Activ, GatPoly, Cont, Recog.diode, Metal1 (shapes and pins) to Metal5 and Via1 to Via4 (x 8 to 1,823 um, y 380 to 1,453 um), and NWell and pSD at the new cells near the FFT input pins (48 NWell and 49 pSD shapes at x 166 to 262 um, y 988 to 1,065 um). TopVia1 and TopMetal1 are unchanged. A mask set of 1.6 therefore needs new front-end masks, NWell and pSD among them, and new masks for Metal1 to Metal5 and Via1 to Via4. Take the LEF and Liberty files from ``views/eco6`` (written by ``make eco6-views`` under ``build/eco6/views``, with the GDS, netlists, SPEF and both SDC files), and rebalance the top to the clock table below. ``views/eco5`` stays as 1.6's.
+
+R20's sign-off measured 25.62 mW at the typical corner on the workload run (7.939 mW of it clock; the SRAMs' share is an estimate, as above), below 1.6's 26.02 mW because that run now lasts 119 us longer with the flush guard after power-up, a static IR drop of 0.0965% (1.158 mV), setup slack +0.0333 ns at the slow corner and hold slack +0.0511 ns at the fast corner. The timing models of the FFT input ports change by up to 0.26 ns at the slow corner (setup and hold of ``fft_in_tlast``; 0.15 ns typical, 0.10 ns fast), because the new cones load ``fft_in_tlast``, ``fft_in_tvalid`` and ``fft_in_tuser`` and the sized leaf buffer moves the clock of the port registers on its leaf, and those of ``fft_out_tready`` by up to 81 ps at the fast corner; every other port's by at most 7 ps. Budget the FFT link again from ``views/eco6``.
+
+.. include:: integration_clocks_eco6.inc

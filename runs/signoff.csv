@@ -89,3 +89,18 @@ prd_eco5,setup_slack_ns,0.033348
 prd_eco5,synth_cells,121436
 prd_eco5,timed_endpoints,28865
 prd_eco5,wire_length_um,3.82314e+06
+prd_eco6,bench_pass_cycles,1515
+prd_eco6,bench_search_cycles,33173
+prd_eco6,cell_area_um2,1.10624e+06
+prd_eco6,core_area_um2,3.85909e+06
+prd_eco6,die_area_um2,3.92112e+06
+prd_eco6,excepted_endpoints,332
+prd_eco6,exceptions,8
+prd_eco6,hold_slack_ns,0.051101
+prd_eco6,max_delays_ns,10.51
+prd_eco6,period_ns,8.51
+prd_eco6,power_mw,25.6184
+prd_eco6,setup_slack_ns,0.033289
+prd_eco6,synth_cells,120614
+prd_eco6,timed_endpoints,28921
+prd_eco6,wire_length_um,3.83053e+06
