@@ -210,6 +210,25 @@ R19 rebuilt ECO 1 to ECO 4 byte-equal to R18's and built ECO 5 on them, in the w
 
 The figures of R19: setup +0.0333 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.152 ns slow; power 26.02 mW and clock network power 7.963 mW (estimates, as above); cell area 1,104,482 um2; static IR drop 0.0965%; stall group +0.291 ns; clock slew 104.8 ps and port register skew 0.115 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.47%) and frozen (7 of 7) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.5's final database, with the goals that the plan gave before the build: 106 cells added (goal at most 80, missed), 7 removed (22), 7 resized (22), 0 moved (0), 278 nets rerouted (168, missed). The two misses are listed in ``signoff/pending``: the bounds had no term for the repair's 81 buffers on spliced wires over 200 um and their nets (:doc:`../runs/r19_eco5`). 1.6 replaces 1.5 at the chip (:doc:`integration`, Release 1.6). Release 1.6 has not been rebuilt by one ``make signoff`` from a clean clone.
 
+Release 1.7
+===========
+
+Commits 779adb2 (RTL, patches, flow and sign-off configuration) and later, built as run R20 (:doc:`../runs/r20_eco6`).
+
+What changed and why: ECO 6 on release 1.6's routed database repairs a defect of 1.6. Resets of both domains that overlapped cleared ``flush_owed``, so with an FFT engine that was not reset the next flush wait ended on the answer to an earlier flush, and after a further core reset the next acquisition could take a frame's bins as its own. Such resets now set ``flush_owed`` and load ``flush_guard`` with the latency limit of the FFT link, and the flag falls on a flush answer or when the guard runs out (the specification, Acquisition sequence). At power-up FLUSHING therefore stays high for about 14,000 cycles and the engine's answer to the flush. The patches ``eco/eco6_rtl.patch`` and ``eco/eco6_tb.patch`` apply after 1.6's, and run ``core_reset`` gains trials 7, 9 and 10. One register input changes and fourteen flip-flops are added. The plan builds an added register's inputs after the cone that reached it (``--defer-registers``) and writes bracketed names as the database stores them. ``make signoff`` now builds to ECO 6, signs off ``prd`` and ``prd_eco6`` and then, with ``make signoff-earlier``, releases 1.2 to 1.6.
+
+The goals of ``prd_eco5`` are back at the plan's 80 and 168 for ``cells_added`` and ``nets_rerouted``, and 1.6's misses are listed in ``signoff/pending``.
+
+R20 planned ECO 1 to ECO 5 again, byte-equal, and built ECO 6 on them, in the working tree. ``signoff run signoff/prd_eco6.toml --record`` printed::
+
+    SIGNOFF OPEN prd_eco6 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+``signoff run signoff/prd_eco6.toml --release`` on the same build, with ``views/eco6`` in place, then printed::
+
+    SIGNOFF FAIL prd_eco6 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The figures of R20: setup +0.0333 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.152 ns slow; power 25.62 mW and clock network power 7.939 mW (estimates, as above, on a workload run 119 us longer than 1.6's); cell area 1,106,241 um2; static IR drop 0.0965%; stall group +0.288 ns; clock slew 104.8 ps and port register skew 0.115 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.48%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.6's final database, with the goals that its plan gave before the build: 121 cells added (goal at most 374), 17 removed (22), 3 resized (96), 0 moved (0), 212 nets rerouted (704). 1.7 replaces 1.6 at the chip (:doc:`integration`, Release 1.7). Release 1.7 has not been rebuilt by one ``make signoff`` from a clean clone.
+
 Figures of the ECO releases
 ===========================
 

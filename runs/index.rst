@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R19's of ``prd_eco5`` (release 1.6), R18's of ``prd_eco4`` (release 1.5), R15's of ``prd`` and ``prd_eco3`` (release 1.4, which R16 wrote again byte for byte; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R20's of ``prd_eco6`` (release 1.7), R19's of ``prd_eco5`` (release 1.6), R18's of ``prd_eco4`` (release 1.5), R15's of ``prd`` and ``prd_eco3`` (release 1.4, which R16 wrote again byte for byte; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +520,12 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC and LVS clean
      - 1,104,482
+   * - :doc:`r20_eco6`
+     - 779adb2, release 1.7
+     - ECO 6 on 1.6's final database: ``flush_guard``, fourteen flip-flops added after ``flush_owed`` on chain 1; ECO 1 to ECO 5 planned again byte-equal; a first build with raw bracketed names stops ``make eco6-views``; the release build is open on the mutants alone; ``signoff run --release``: FAIL on the mutants alone
+     - +0.0333
+     - 0
+     - +0.0511
+     - 0
+     - DRC and LVS clean
+     - 1,106,241
