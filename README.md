@@ -16,7 +16,7 @@
 * Open: the setup slack of 1.7 at the slow corner is +0.0333 ns, as in 1.6. The ECO timing stage sizes cells of paths within 20 ps of zero on extracted wires, and the flow's own port timing reads input paths about 90 ps better than sign-off.
 * Open, kept as released: 1.2's defect, which fails run `overrun_walk` of `prd_eco1` (a walk of 1.2's bench in a run of its own, `eco/eco1_tb_runs.patch`), and 1.4's defect with CONT, which fails run `overflow_cont` of `prd_eco3`; each is listed under its configuration's rows in `signoff/pending`, and while its run fails, coverage and mutants are unmeasured for that release. 1.3's defect is not seen by `prd_eco2`'s checks, because R15's walk is in `eco/eco3_tb.patch` only. 1.1 to 1.4 also take a second flush answer as bins, 1.1 to 1.5 end a flush wait on an earlier flush's answer, and 1.6 does so after resets of both domains (interface, Where requests meet); only the benches of 1.5 to 1.7 test these, and 1.6's defect only 1.7's.
 * Open in 1.7: an FFT engine reset apart from the block while it owes a flush answer leaves FLUSHING high until both resets of the block overlap and the latency limit has passed after them (integration notes, Resets), and no trial drives it. The ECO's netlist can set `flush_owed` and load `flush_guard` in scan capture where the RTL does not, since the plan proves nets equal with `test_mode` low. After power-up FLUSHING stays high for the latency limit of the FFT link (14,000 cycles, 119 us) and the engine's flush answer, as specified; every bench run waits for it, and the twelve runs took 43.8 s in R20's bench check, over the 40 s that `signoff` advises.
-* Open in the flow: two weaknesses of the ECO stage's timing reading and detailed route, and an unsettled choice of adders in synthesis ([doc/releases.rst](doc/releases.rst), release 1.1). The ECO plan's random words can miss a changed register, so the plans of ECO 3 to ECO 6 prove the registers of the units they change by SAT; ECO 1's and ECO 2's rest on sign-off's `equiv` check, which passed. `ECO5_WIRE` and `ECO6_WIRE`, the wire length at which the repair splits nets, are not covered by the stamps.
+* Open in the flow: two weaknesses of the ECO stage's timing reading and detailed route, and an unsettled choice of adders in synthesis ([doc/releases.rst](doc/releases.rst), release 1.1). The ECO plan's random words can miss a changed register, so the plans of ECO 3 to ECO 6 prove the registers of the units they change by SAT; ECO 1's and ECO 2's rest on sign-off's `equiv` check, which passed. `ECO5_WIRE` and `ECO6_WIRE`, the wire length at which the repair splits nets, are not covered by the stamps. The plan takes a clock leaf for a new flip-flop while its loads stay below the fanout limit, so a leaf can reach the limit; in ECO 6 the repair then sized that leaf's buffer in place, a clock tree change that `prd_eco6`'s `[frozen]` table excepts with its reason.
 
 ## Targets and results
 
