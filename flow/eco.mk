@@ -60,6 +60,7 @@ $$($(2)_FLOW)/prd_synth.v: $$(call $(3)_stamp,$$($(2)_SRC)/design.json $$($(2)_R
 	    > $$($(2)_FLOW)/logs/synth.log 2>&1 || { tail -20 $$($(2)_FLOW)/logs/synth.log; exit 1; }
 	@cat $$($(2)_FLOW)/reports/synth_cells.txt
 
+ifeq ($($(2)_DIODES),)
 # plan against the routed netlist of the start
 $$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.v $$($(2)_FLOW)/prd_synth.v flow/eco_plan.py$(if $($(2)_NEIGHBOURS), $(or $($(2)_SCAN_START),$$(FLOW)/reports/scan_chains.txt)))
 	@mkdir -p $$($(2)_FLOW)/reports
@@ -79,6 +80,20 @@ $$($(2)_FLOW)/route.odb: $$(call $(3)_stamp,$$($(4))/final.odb $$($(2)_FLOW)/$(1
 	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) PRD_ECO_START=$$($(4))/final.odb $$(OPENROAD) flow/eco_splice.tcl > $$($(2)_FLOW)/logs/$(1).log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1).log; exit 1; }
 	@cat $$($(2)_FLOW)/reports/$(1)_route_summary.txt
+else
+# an ECO of antenna diodes ($(2)_DIODES): the plan lists the SRAM inputs and the inputs that SRAM
+# outputs drive in the routed database of the start, and the splice puts a diode beside each
+$$($(2)_FLOW)/$(1)_plan.tcl: $$(call $(3)_stamp,$$($(4))/final.odb flow/eco_diodes.tcl $$(FLOW_COMMON))
+	@mkdir -p $$($(2)_FLOW)/reports $$($(2)_FLOW)/logs
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) PRD_ECO_START=$$($(4))/final.odb PRD_ECO_DIODES=plan $$(OPENROAD) flow/eco_diodes.tcl $(backslash)
+	    > $$($(2)_FLOW)/logs/$(1)_plan.log 2>&1 || { tail -20 $$($(2)_FLOW)/logs/$(1)_plan.log; exit 1; }
+	@head -6 $$($(2)_FLOW)/reports/$(1)_plan.txt
+
+$$($(2)_FLOW)/route.odb: $$(call $(3)_stamp,$$($(4))/final.odb $$($(2)_FLOW)/$(1)_plan.tcl flow/eco_diodes.tcl $$(FLOW_COMMON) $$(SDC_FILES))
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) PRD_ECO_START=$$($(4))/final.odb PRD_ECO_DIODES=route $$(OPENROAD) flow/eco_diodes.tcl $(backslash)
+	    > $$($(2)_FLOW)/logs/$(1).log 2>&1 || { tail -20 $$($(2)_FLOW)/logs/$(1).log; exit 1; }
+	@cat $$($(2)_FLOW)/reports/$(1)_route_summary.txt
+endif
 
 .PHONY: $(1)-plan $(1)-route
 $(1)-plan: $(5) $(3)-synth
@@ -91,7 +106,7 @@ $(1)-route: $(1)-plan
 $$($(2)_FLOW)/eco.odb: $$(call $(3)_stamp,$$($(2)_FLOW)/route.odb flow/eco_extract.tcl flow/eco_repair.tcl$(if $($(2)_TIMING), flow/eco_timing.tcl) $$(FLOW_COMMON) $$(SDC_FILES))
 	PRD_BUILD=$$($(2)_FLOW) $$(OPENROAD) flow/eco_extract.tcl > $$($(2)_FLOW)/logs/eco_extract.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/eco_extract.log; exit 1; }
-	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) $(if $($(2)_BUFFER),PRD_ECO_BUFFER=1 )$(if $($(2)_WIRE),PRD_ECO_WIRE=$($(2)_WIRE) )$$(OPENROAD) flow/eco_repair.tcl > $$($(2)_FLOW)/logs/$(1)_repair.log 2>&1 $(backslash)
+	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) $(if $($(2)_DIODES),PRD_ECO_DIODES=1 )$(if $($(2)_BUFFER),PRD_ECO_BUFFER=1 )$(if $($(2)_WIRE),PRD_ECO_WIRE=$($(2)_WIRE) )$$(OPENROAD) flow/eco_repair.tcl > $$($(2)_FLOW)/logs/$(1)_repair.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_repair.log; exit 1; }
 $(if $($(2)_TIMING),	PRD_BUILD=$$($(2)_FLOW) PRD_ECO=$(1) PRD_ECO_TIMING=extract $$(OPENROAD) flow/eco_timing.tcl > $$($(2)_FLOW)/logs/$(1)_timing_extract.log 2>&1 $(backslash)
 	    || { tail -20 $$($(2)_FLOW)/logs/$(1)_timing_extract.log; exit 1; }
@@ -116,7 +131,7 @@ $(1): $(1)-repair
 # The scan check reads the chain report of 1.1, because an ECO leaves the chains as they are,
 # unless it adds registers, whose plan writes the report with them.
 $(2)_DB := $$($(2)_FLOW)/final.odb
-$(2)_SCAN_REPORT := $(if $($(2)_NEIGHBOURS),$$($(2)_FLOW)/reports/scan_chains.txt,$$(FLOW)/reports/scan_chains.txt)
+$(2)_SCAN_REPORT := $(if $($(2)_NEIGHBOURS),$$($(2)_FLOW)/reports/scan_chains.txt,$(or $($(2)_CHAINS),$$(FLOW)/reports/scan_chains.txt))
 $(2)_VIEWS := $$($(2))/views
 
 .PHONY: $(1)-checks $(1)-views $(1)-views-commit $(1)-signoff $(1)-signoff-run $(1)-rtl-signoff
@@ -140,6 +155,13 @@ $(1)-layers:
 	@mv $$($(2))/reports/layers.txt.new $$($(2))/reports/layers.txt
 	@grep -v " equal$$$$" $$($(2))/reports/layers.txt
 endif
+
+# the kit's antenna rule on the GDS, read strictly (scripts/antenna_strict), which sign-off's
+# antenna check does not judge
+.PHONY: $(1)-antenna
+$(1)-antenna:
+	scripts/antenna_strict $$($(2)_FLOW)/final.gds --work $$($(2))/antenna --threads $$(ANTENNA_THREADS) $(backslash)
+	    | tee $$($(2))/antenna.txt
 
 # hand-off views
 $(1)-views:
@@ -271,6 +293,20 @@ ECO6_DEFER := yes
 ECO6_GUARD_NEIGHBOURS := flush_owed,u_fft_rx.port_user[4],u_fft_rx.port_data[22],u_fft_rx.port_data[2],u_fft_rx.port_data[10],u_fft_rx.port_data[16],fft_in_tready,u_fft_rx.port_data[0]
 ECO6_NEIGHBOURS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13,flush_guard[$(bit)]=$(ECO6_GUARD_NEIGHBOURS))
 $(eval $(call eco_flow,eco6,ECO6,eco6,ECO5_FLOW,eco5))
+
+# ECO 7, release 1.8, on the final database of 1.7: antenna diodes only, on 1.7's RTL and bench
+# The GDS of 1.1 to 1.7 breaks the antenna rule on three address nets of u_hist0's SRAM once the
+# metal and gates inside the SRAM and the metal that joins each driver are counted
+# (scripts/antenna_strict), which check_antennas does not see. Every SRAM input gets a diode
+# beside its pin, and every input that an SRAM output drives one beside its cell
+# (flow/eco_diodes.tcl); their nets are routed again. The chains are 1.7's.
+ECO7 := build/eco7
+ECO7_PATCHES := $(ECO6_PATCHES)
+ECO7_PICTURE := runs/r21_eco7_cells.png
+ECO7_DIODES := yes
+ECO7_CHAINS := build/eco6/flow/reports/scan_chains.txt
+ECO7_TIMING := 0.02
+$(eval $(call eco_flow,eco7,ECO7,eco7,ECO6_FLOW,eco6))
 
 # the DONE slot figures of R15
 # A copy of ECO 3's sources under build/done_slots takes run done_slots

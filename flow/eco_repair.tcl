@@ -35,11 +35,34 @@ global_route -start_incremental
 # a margin of zero, and a limit only on the nets that the splice routed again. The flow counts
 # antenna diodes as fanout, so a few nets of the start read over the fanout limit here that sign-off
 # passes.
+# An ECO of antenna diodes (PRD_ECO_DIODES) counts a net's fanout without them, as sign-off does,
+# since the diodes that it adds beside the gates that an SRAM drives would otherwise put SRAM
+# outputs over the limit, and an SRAM has no stronger size.
+set diode_eco [expr {[info exists ::env(PRD_ECO_DIODES)] && $::env(PRD_ECO_DIODES)}]
 proc limit_violators {} {
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {$::diode_eco} {
+        with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    } else {
+        with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    }
     set pins {}
     foreach line [split $text \n] {
         if {[string match "*(VIOLATED)" [string trim $line]]} { lappend pins [lindex $line 0] }
+    }
+    if {$::diode_eco} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial]} continue
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                    incr loads
+                }
+            }
+            if {$driver ne "" && $loads > 8} { lappend pins $driver }
+        }
     }
     return [lsort -unique $pins]
 }
