@@ -177,7 +177,9 @@ The tester shifts at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` held high
 Antennas
 ========
 
-OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver. Inside the block, sign-off's antenna check found no violation in runs R04, R06, R07, R08, R09, R10c and R11 (release 1.1).
+OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver; ``scripts/antenna_strict`` is such a copy, run on a GDS (verification notes, Antennas).
+
+Inside the block, sign-off's antenna check (``check_antennas`` on the routed database) found no violation in any release. The same strict reading of the block's own GDS, which counts the metal and gates inside the SRAMs, finds 46 gates over the ratio limit of 200 in release 1.1 (run R21), behind 23 inputs of three SRAMs: three of ``u_front.u_hist.u_hist0.u_mem`` at 254 (Metal2), 236 and 225 (Metal4), and the others of ``u_hist0``, ``u_hist2`` and ``u_engine.u_refmem.u_ref.u_mem`` at 200 to 206. Releases 1.2 to 1.7 keep these routes (Release 1.8 gives each release's count). Release 1.8 puts a diode beside every SRAM input and beside every input that an SRAM output drives.
 
 Release 1.2
 ===========

@@ -641,6 +641,8 @@ Pins are placed by interface: ``core_clk`` on the north edge above the macro gap
 
 Signals route on Metal2 to Metal5. The supply grid uses Metal1 rails, Metal5 horizontal straps over each macro that cross its Metal4 supply pins (VDD and VDDARRAY on ``VDD``), and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 belongs to the chip grid and is never drawn. Static IR drop is at most 2% on each rail, with the feed points at the block's TopMetal1 pins.
 
+The GDS meets the kit's antenna rule (ratio of metal to gate area at most 200 without a diode) read strictly: the metal and gates inside the SRAMs count, and a driver or diode protects a gate only from the metal step at which it joins the gate's net. ``check_antennas``, which the flow repairs against and sign-off runs, reads an SRAM only through its LEF and credits a net's driver at every metal, so the GDS is judged by ``scripts/antenna_strict`` on the kit's own deck (verification notes, Antennas). Every SRAM input has an ``sg13g2_antennanp`` diode beside its pin, just outside the pin edge's keep-out, and every input that an SRAM output drives has one beside its cell. Release 1.1 to 1.7 have no such diodes; release 1.8 adds them (Physical ECO of release 1.8).
+
 Clock tree
 ----------
 
@@ -737,3 +739,10 @@ Release 1.7 adds ``flush_guard`` (Acquisition sequence) as a sixth ECO, on the r
 The new registers follow ``flush_owed`` on chain 1. There is no ungated clock leaf with a free load within 250 um of ``flush_owed``, so they take the ungated leaves of the FFT input's port registers at the west edge, beside the ports whose values their cones read (``ECO6_NEIGHBOURS`` in ``flow/eco.mk``). The bits of a counter read each other's values, so the plan, building the cone of one bit, reaches the next bit's register while a shared net of the decrement is still being built, and built that net again for each bit: 174 cells. With ``--defer-registers`` it builds an added register's inputs once the cone that reached it is complete, so the bits share the decrement's cells. The option changes nothing in the plans of ECO 1 to ECO 5, which do not use it. The plan starts from ECO 5's chain report (``ECO6_SCAN_START``). The repair and the timing stage are those of ECO 5, with the same 200 um and 20 ps.
 
 The change cannot be made in metal only, for the reasons of ECO 2. ``make eco6-layers`` lists the layers that change against 1.6 (integration notes, Release 1.7). Sign-off's configuration ``signoff/prd_eco6.toml`` has the same limits, the design patched twelve times, and a ``[frozen]`` table whose start is 1.6's final database, with the new registers among the cells excepted from the clock tree.
+
+Physical ECO of release 1.8
+---------------------------
+
+Release 1.8 adds antenna diodes to the layout of release 1.7 as a seventh ECO, on its routed database (``build/eco6/flow/final.odb``), and changes neither RTL nor bench: its sources are 1.7's (``make eco7-source``). Read strictly (Physical plan), the GDS of 1.1 to 1.7 breaks the antenna rule on three address inputs of ``u_front.u_hist.u_hist0.u_mem``, where the SRAM's own metal and small input gates leave little room for the metal that reaches them before their driver does. The router's antenna repair cannot see this, and rerouting would move such faults to other SRAM nets, so every SRAM input gets a diode rather than the three.
+
+The plan (``flow/eco_diodes.tcl`` with ``PRD_ECO_DIODES=plan``) lists every input pin of the six SRAMs with a net, clock and tied pins among them, and every standard cell input on a net that an SRAM output drives, and names a diode ``eco7_diode_N`` for each, in the order of macro, pin and load. A diode protects an SRAM input only from the metal step at which the router joins it to the pin, so it must be reached from the pin through Metal1 and Metal2 alone. The SRAM pins lie on Metal2 and leave the macro upright, so the splice (``PRD_ECO_DIODES=route``) puts each SRAM input's diode into the column of the Metal2 track nearest the pin, with its A pin under the track, in the first row outside the 20 um keep-out of the pin edge that has free sites there (at most 30 rows out), where a straight Metal2 wire from the pin and a Via1 reach it. A diode beside a cell that an SRAM output drives starts on that cell. Those, and any SRAM diode that finds no free column, are legalized with every cell of 1.7 locked. The splice stops if a diode lands in a keep-out, and routes every net that gained a diode again, with the other wires kept. The repair, timing and finish stages are those of ECO 6. The repair counts a net's fanout without its antenna diodes, as sign-off does (``PRD_ECO_DIODES``), since an SRAM output with its new diodes would otherwise read over the fanout limit and has no stronger size. No register, port or clock tree cell changes. Sign-off's configuration ``signoff/prd_eco7.toml`` has 1.7's limits and design and a ``[frozen]`` table whose start is 1.7's final database.

@@ -103,15 +103,82 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Each diode starts beside the pin that it serves: below or above an SRAM's pin, just outside the
-# keep-out of the SRAM's pin edge, or on the cell whose input it guards. The legalizer then takes
-# the nearest free sites, with every cell of the start locked.
+# A diode protects an SRAM input from the Metal2 step on only where the router joins it to the pin
+# through Metal1 and Metal2 alone. Pins lie on Metal2 and leave the SRAM upright, so each SRAM
+# input's diode goes into the column of the Metal2 track nearest its pin, its A pin under the
+# track, in the first row outside the keep-out of the pin edge with free sites there, and the
+# route from the pin reaches it with a straight Metal2 wire and a Via1. In a trial on 1.1's
+# database the legalizer put a diode 8.6 um beside its pin, the router joined it through Metal3,
+# and 190 um of Metal2 on the pin's side still broke the rule (206). A diode that finds no free
+# column within column_rows rows, and every diode beside a cell that an SRAM output drives, starts
+# at its target and is legalized with every other cell locked.
 set master [[ord::get_db] findMaster $diode]
 set width [$master getWidth]
 set height [$master getHeight]
 set halo [expr {round($halo_pin_side * $dbu)}]
+set column_rows 30
+# the span of the diode's A pin on Metal1 in x, from its LEF, that a Via1 from above can land on
+set pin_span {}
+foreach mpin [[$master findMTerm A] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+        lappend pin_span [$geometry xMin] [$geometry xMax]
+    }
+}
+set pin_low [expr {[tcl::mathfunc::min {*}$pin_span] + round(0.07 * $dbu)}]
+set pin_high [expr {[tcl::mathfunc::max {*}$pin_span] - round(0.07 * $dbu)}]
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridX]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+if {$track_pitch <= 0 || [lindex $tracks end] != $track_origin + ([llength $tracks] - 1) * $track_pitch} {
+    error "the Metal2 tracks are not one regular grid"
+}
+
+# free sites: the rows' segments and the cells placed on them, fill being out
+set segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set site_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend occupied $y [list [$box xMin] [$box xMax]] }
+}
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc free_at {x y} {
+    global segments occupied keepouts width height
+    set orient ""
+    if {![dict exists $segments $y]} { return "" }
+    foreach segment [dict get $segments $y] {
+        lassign $segment low high row_orient site
+        if {$x >= $low && $x + $width <= $high && ($x - $low) % $site == 0} { set orient $row_orient }
+    }
+    if {$orient eq ""} { return "" }
+    if {[dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} { return "" }
+        }
+    }
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} { return "" }
+    }
+    return $orient
+}
+set row_ys [lsort -integer [dict keys $segments]]
+
 set added {}
 set targets {}
+set columned {}
 foreach entry $eco_diodes {
     lassign $entry name net_name inst_name pin kind
     set net [$block findNet $net_name]
@@ -120,25 +187,52 @@ foreach entry $eco_diodes {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "$name: $inst_name/$pin is not on $net_name" }
     set pin_box [$iterm getBBox]
-    set x [expr {[$pin_box xCenter] - $width / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {$pin_x - $width / 2}]
+    set cell [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $net
+    dict set added $name $cell
     if {$kind eq "sram_input"} {
         set box [$inst getBBox]
-        if {[$pin_box yCenter] < [$box yCenter]} {
-            set y [expr {[$box yMin] - $halo - $height}]
-        } else {
-            set y [expr {[$box yMax] + $halo}]
+        set below [expr {[$pin_box yMin] + [$pin_box yMax] < [$box yMin] + [$box yMax]}]
+        set y [expr {$below ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]
+        # the rows outward from the keep-out, nearest first
+        set candidates {}
+        foreach row_y $row_ys {
+            if {($below && $row_y <= $y) || (!$below && $row_y >= $y)} { lappend candidates $row_y }
+        }
+        if {$below} { set candidates [lreverse $candidates] }
+        set track [expr {$track_origin + round(double($pin_x - $track_origin) / $track_pitch) * $track_pitch}]
+        set place ""
+        foreach row_y [lrange $candidates 0 [expr {$column_rows - 1}]] {
+            set first [expr {$site_origin + int(ceil(double($track - $pin_high - $site_origin) / $site_step)) * $site_step}]
+            for {set origin $first} {$origin <= $track - $pin_low} {incr origin $site_step} {
+                set orient [free_at $origin $row_y]
+                if {$orient ne ""} {
+                    set place [list $origin $row_y $orient]
+                    break
+                }
+            }
+            if {$place ne ""} break
+        }
+        if {$place ne ""} {
+            lassign $place x y orient
+            $cell setOrient $orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus LOCKED
+            dict lappend occupied $y [list $x [expr {$x + $width}]]
+            lappend columned $cell
+            dict set targets $name [list $x $y]
+            continue
         }
     } else {
         set y [lindex [$inst getLocation] 1]
     }
-    set cell [odb::dbInst_create $block $master $name]
-    [$cell findITerm A] connect $net
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    dict set added $name $cell
     dict set targets $name [list $x $y]
 }
-puts "$eco: [dict size $added] diodes added"
+puts "$eco: [dict size $added] diodes added, [llength $columned] of them in the Metal2 column of their SRAM pin"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -149,7 +243,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat $locked $columned] { $inst setPlacementStatus PLACED }
 set distances {}
 dict for {name cell} $added {
     lassign [dict get $targets $name] x y
