@@ -402,6 +402,21 @@ Not run or not checked:
 * An FFT engine that loses an owed flush answer without resets of both domains, for example because it is reset alone, leaves FLUSHING high until both resets of the block overlap and the guard has run out after them. No trial drives it.
 * Power-up with the engine reset takes the guard of about 14,000 cycles before the flush beat in every run, which lengthens each run by about 0.12 ms of simulated time.
 
+Antennas
+========
+
+Sign-off's antenna check is ``check_antennas`` on the routed database. It sees an SRAM only through its LEF, whose input pins state a gate area but none of the SRAM's own metal, and it credits a net's driver or diode at every metal step. ``scripts/antenna_strict`` stands in for it on the GDS. It writes a run-time copy of the kit's KLayout antenna deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) with three changes: no net is taken to have a diode as a whole, each layer's ratio is zero once the gate's net at that step holds more than 0.16 um2 of diffusion, and so the cumulative ratio of each gate sums the metal that reaches it before a diode or driver does, judged against the limit without a diode (rule Ant.b, 200). The deck then runs on the GDS with the SRAMs' own layouts, and the check fails on any marker of any rule of the deck, on a report without one of the deck's 31 rules, on a deck whose text no longer takes the changes, and on a missing tool, file or report. It prints each failing gate once, with the cell of the DEF beside the GDS that holds it and the cumulative ratio of each rule that it breaks, computed from the layer ratios that the deck attaches to the marker. A gate inside an SRAM is named by the SRAM only. ``make antenna-strict`` runs it on 1.1's GDS and ``make ecoN-antenna`` on an ECO's, at ``ANTENNA_THREADS`` (4) threads; at two threads it took about 15 minutes on the full block in R21.
+
+``make antenna-strict-test``, which CI runs, draws three small layouts (``tests/antenna/make_cases.py``): a gate whose poly carries a 200 um2 Metal1 plate (ratio 985), the same with a diode joined on Metal1, and the same with the diode joined only through Metal2, which the kit's deck passes because it finds a diode on the net. The check must fail on the first and the third, naming the gate's cell and its Metal1 ratio, pass on the second, and fail on the second's report with rule Ant.g removed.
+
+R21 ran the check on the GDS of 1.1 and of each ECO release. RESULTS_PLACEHOLDER
+
+Not run or not checked:
+
+* The check judges the rules Ant.a to Ant.i of the kit's deck only; the kit's other decks are sign-off's DRC.
+* A gate inside an SRAM is named by its SRAM, not by its pin; R21 matched markers to pins by hand where the text names one.
+* The strict reading is the check's own, from the kit's deck; it is not the kit's sign-off deck, which passes most such nets.
+
 Timing reports
 ==============
 

@@ -94,4 +94,34 @@ figure = "cell_area_um2"
 max = 1200000
 
 # Own targets of the ECO, bounded from the plan (build/eco7/flow/reports/eco7_plan.txt) before the
-# build: GOALS
+# build: 2,072 diodes, 1,704 beside the six SRAMs' inputs and 368 beside the inputs that their
+# outputs drive, on 909 nets. No cell is removed, no register added.
+# cells_added: sign-off counts no antenna diode as an added cell (a trial of this ECO on 1.1's
+# database read 0 added for its 2,072 diodes), so the bound is one repair buffer or delay cell for
+# each of the 909 nets that gain a diode
+[[goal]]
+figure = "cells_added"
+max = 909
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# cells_resized: the repair sizes only drivers of the nets that gained a diode, and the timing stage
+# cells on paths within 20 ps of zero; at most one for each of the 909 nets
+[[goal]]
+figure = "cells_resized"
+max = 909
+
+# cells_moved: every cell of 1.7 is locked while the diodes are placed, and a sized one that the
+# legalizer moves is put back
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nets_rerouted: the 909 nets that gain a diode; one net for each of the 909 repair cells that
+# cells_added allows; and the neighbours whose wires the detailed router moves, taken as 1.6 times
+# that count as in ECO 3 to ECO 6: 1.6 x 1,818
+[[goal]]
+figure = "nets_rerouted"
+max = 2909
