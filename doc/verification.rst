@@ -405,7 +405,7 @@ Not run or not checked:
 Antennas
 ========
 
-Sign-off's antenna check is ``check_antennas`` on the routed database. It sees an SRAM only through its LEF, whose input pins state a gate area but none of the SRAM's own metal, and it credits a net's driver or diode at every metal step. ``scripts/antenna_strict`` stands in for it on the GDS. It writes a run-time copy of the kit's KLayout antenna deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) with three changes: no net is taken to have a diode as a whole, each layer's ratio is zero once the gate's net at that step holds more than 0.16 um2 of diffusion, and so the cumulative ratio of each gate sums the metal that reaches it before a diode or driver does, judged against the limit without a diode (rule Ant.b, 200). The deck then runs on the GDS with the SRAMs' own layouts, and the check fails on any marker of any rule of the deck, on a report without one of the deck's 31 rules, on a deck whose text no longer takes the changes, and on a missing tool, file or report. It prints each failing gate once, with the cell of the DEF beside the GDS that holds it and the cumulative ratio of each rule that it breaks, computed from the layer ratios that the deck attaches to the marker. A gate inside an SRAM is named by the SRAM only. ``make antenna-strict`` runs it on 1.1's GDS and ``make ecoN-antenna`` on an ECO's, at ``ANTENNA_THREADS`` (4) threads; at two threads it took about 15 minutes on the full block in R21.
+Sign-off's antenna check is ``check_antennas`` on the routed database. It sees an SRAM only through the antenna figures of its LEF, not through its layout, and it credits a net's driver or diode at every metal step. ``scripts/antenna_strict`` stands in for it on the GDS. It writes a run-time copy of the kit's KLayout antenna deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) with three changes: no net is taken to have a diode as a whole, each layer's ratio is zero once the gate's net at that step holds more than 0.16 um2 of diffusion, and so the cumulative ratio of each gate sums the metal that reaches it before a diode or driver does, judged against the limit without a diode (rule Ant.b, 200). The deck then runs on the GDS with the SRAMs' own layouts, and the check fails on any marker of any rule of the deck, on a report without one of the deck's 31 rules, on a deck whose text no longer takes the changes, and on a missing tool, file or report. It prints each failing gate once, with the cell of the DEF beside the GDS that holds it and the cumulative ratio of each rule that it breaks, computed from the layer ratios that the deck attaches to the marker. A gate inside an SRAM is named by the SRAM only. ``make antenna-strict`` runs it on 1.1's GDS and ``make ecoN-antenna`` on an ECO's, at ``ANTENNA_THREADS`` (4) threads; at two threads it took about 15 minutes on the full block in R21.
 
 ``make antenna-strict-test``, which CI runs, draws three small layouts (``tests/antenna/make_cases.py``): a gate whose poly carries a 200 um2 Metal1 plate (ratio 985), the same with a diode joined on Metal1, and the same with the diode joined only through Metal2, which the kit's deck passes because it finds a diode on the net. The check must fail on the first and the third, naming the gate's cell and its Metal1 ratio, pass on the second, and fail on the second's report with rule Ant.g removed.
 

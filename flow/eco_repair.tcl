@@ -39,6 +39,7 @@ global_route -start_incremental
 # since the diodes that it adds beside the gates that an SRAM drives would otherwise put SRAM
 # outputs over the limit, and an SRAM has no stronger size.
 set diode_eco [expr {[info exists ::env(PRD_ECO_DIODES)] && $::env(PRD_ECO_DIODES)}]
+set diode_eco_buffers 0
 proc limit_violators {} {
     if {$::diode_eco} {
         with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -128,6 +129,21 @@ foreach name $own {
     }
     set cell [get_cells -of_objects $pin]
     set next [stronger [get_property $cell ref_name]]
+    if {$next eq "" && $diode_eco} {
+        # In an ECO of diodes a driver with no stronger size, such as a hold delay cell, keeps its
+        # input and gets a buf_4 beside it for all its loads. In ECO 7 a delay cell drove an SRAM
+        # input 250 um away whose diode found its free column 49 um beyond the pin.
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+        set count [incr diode_eco_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${eco}_buffer_$count -net_name ${eco}_buffer_net_$count
+        puts "$eco repair: $name over a limit, and [get_full_name $cell] has no stronger size: ${eco}_buffer_$count (buf_4) drives its [llength $loads] loads"
+        continue
+    }
     if {$next eq ""} { error "$name: over a limit, and [get_full_name $cell] has no stronger size" }
     replace_cell $cell [lindex [get_lib_cells */$next] 0]
 }
