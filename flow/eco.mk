@@ -196,7 +196,7 @@ $(1)-picture:
 	echo "read_db $$($(2)_DB)" > build/picture/$(1)_def.tcl
 	echo "write_def build/picture/$(1).def" >> build/picture/$(1)_def.tcl
 	$$(OPENROAD) build/picture/$(1)_def.tcl > build/picture/$(1)_def.log 2>&1
-	$$(PYTHON_EXE) flow/eco_picture.py build/picture/$(1).def $($(2)_PICTURE) $(1)_cell_
+	$$(PYTHON_EXE) flow/eco_picture.py build/picture/$(1).def $($(2)_PICTURE) $(or $($(2)_PICTURE_PREFIX),$(1)_cell_)
 
 $(1)-views-doc:
 	$$(PYTHON) flow/views_clocks.py $$($(2)_VIEWS) $$($(2)_DB) doc/integration_clocks_$(1).inc
@@ -303,6 +303,8 @@ $(eval $(call eco_flow,eco6,ECO6,eco6,ECO5_FLOW,eco5))
 ECO7 := build/eco7
 ECO7_PATCHES := $(ECO6_PATCHES)
 ECO7_PICTURE := runs/r21_eco7_cells.png
+# the picture draws the diodes and the repair's buffer, all named eco7_*
+ECO7_PICTURE_PREFIX := eco7_
 ECO7_DIODES := yes
 ECO7_CHAINS := build/eco6/flow/reports/scan_chains.txt
 ECO7_TIMING := 0.02
