@@ -256,3 +256,14 @@ ECO 6 adds fourteen flip-flops (``flush_guard``) on four ungated clock leaves of
 R20's sign-off measured 25.62 mW at the typical corner on the workload run (7.939 mW of it clock; the SRAMs' share is an estimate, as above), below 1.6's 26.02 mW because that run now lasts 119 us longer with the flush guard after power-up, a static IR drop of 0.0965% (1.158 mV), setup slack +0.0333 ns at the slow corner and hold slack +0.0511 ns at the fast corner. The timing models of the FFT input ports change by up to 0.26 ns at the slow corner (setup and hold of ``fft_in_tlast``; 0.15 ns typical, 0.10 ns fast), because the new cones load ``fft_in_tlast``, ``fft_in_tvalid`` and ``fft_in_tuser`` and the sized leaf buffer moves the clock of the port registers on its leaf, and those of ``fft_out_tready`` by up to 81 ps at the fast corner; every other port's by at most 7 ps. Budget the FFT link again from ``views/eco6``.
 
 .. include:: integration_clocks_eco6.inc
+
+Release 1.8
+===========
+
+Release 1.8 (commit 2c72ed3, run R21) is ECO 7 on the layout of release 1.7 and replaces 1.7. It changes no port, register or function: RTL, bench, pins, pin order, outline, supply straps, the clock tree's cells and sinks, scan chains and port budgets are 1.7's, and the LEF abstract is byte-equal to 1.7's. The clock arrivals in the table below differ from 1.7's by at most 9 ps; each SRAM clock pin has a diode now, and its clock net was routed again. ECO 7 adds 2,072 ``sg13g2_antennanp`` diodes, one beside each of the 1,704 inputs of the six SRAMs and one beside each of the 368 standard cell inputs that the SRAMs' outputs drive, three diodes of the router's antenna repair, and one buf_4 (``eco7_buffer_1``) that the repair put beside a hold delay cell driving ``A_DIN[34]`` of ``u_engine.u_refmem.u_ref.u_mem``, and routes the 909 nets of the diodes again. Read strictly (Antennas), 1.7's GDS has 46 gates over the antenna limit behind 23 SRAM inputs and 1.8's has none (R21).
+
+``make eco7-layers`` lists 14 of the GDS's 34 layers as changed against 1.7: Activ, GatPoly and Cont at the diodes and the fill round them, Metal1 (shapes and pins) to Metal5, Via1 to Via4, and Recog.diode (x 8 to 1,741 um, y 194 to 1,518 um). NWell, pSD, TopVia1 and TopMetal1 are unchanged. A mask set of 1.7 therefore needs new front-end masks for Activ, GatPoly and Cont, though not NWell or pSD, and new masks for Metal1 to Metal5 and Via1 to Via4. Take the LEF and Liberty files from ``views/eco7`` (written by ``make eco7-views`` under ``build/eco7/views``, with the GDS, netlists, SPEF and both SDC files); ``views/eco6`` stays as 1.7's.
+
+R21's sign-off measured 25.64 mW at the typical corner on the workload run (7.954 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0295 ns at the slow corner and hold slack +0.0511 ns at the fast corner. The timing models of the ports change by up to 0.107 ns at the slow corner (``smp_tdata[2]``; ``fft_out_tready`` 0.097 ns, ``test_mode`` 0.089 ns), 0.084 ns typical and 0.066 ns fast, as the rerouted SRAM nets and the diodes' load move the paths behind them. Budget the sample, FFT and test ports again from ``views/eco7``, and rebalance the top to the clock table below.
+
+.. include:: integration_clocks_eco7.inc

@@ -745,4 +745,4 @@ Physical ECO of release 1.8
 
 Release 1.8 adds antenna diodes to the layout of release 1.7 as a seventh ECO, on its routed database (``build/eco6/flow/final.odb``), and changes neither RTL nor bench: its sources are 1.7's (``make eco7-source``). Read strictly (Physical plan), the GDS of 1.1 to 1.7 breaks the antenna rule on three address inputs of ``u_front.u_hist.u_hist0.u_mem``, where the SRAM's own metal and small input gates leave little room for the metal that reaches them before their driver does. The router's antenna repair cannot see this, and rerouting would move such faults to other SRAM nets, so every SRAM input gets a diode rather than the three.
 
-The plan (``flow/eco_diodes.tcl`` with ``PRD_ECO_DIODES=plan``) lists every input pin of the six SRAMs with a net, clock and tied pins among them, and every standard cell input on a net that an SRAM output drives, and names a diode ``eco7_diode_N`` for each, in the order of macro, pin and load. A diode protects an SRAM input only from the metal step at which the router joins it to the pin, so it must be reached from the pin through Metal1 and Metal2 alone. The SRAM pins lie on Metal2 and leave the macro upright, so the splice (``PRD_ECO_DIODES=route``) puts each SRAM input's diode into the column of the Metal2 track nearest the pin, with its A pin under the track, in the first row outside the 20 um keep-out of the pin edge that has free sites there (at most 30 rows out), where a straight Metal2 wire from the pin and a Via1 reach it. A diode beside a cell that an SRAM output drives starts on that cell. Those, and any SRAM diode that finds no free column, are legalized with every cell of 1.7 locked. The splice stops if a diode lands in a keep-out, and routes every net that gained a diode again, with the other wires kept. The repair, timing and finish stages are those of ECO 6. The repair counts a net's fanout without its antenna diodes, as sign-off does (``PRD_ECO_DIODES``), since an SRAM output with its new diodes would otherwise read over the fanout limit and has no stronger size. No register, port or clock tree cell changes. Sign-off's configuration ``signoff/prd_eco7.toml`` has 1.7's limits and design and a ``[frozen]`` table whose start is 1.7's final database.
+The plan (``flow/eco_diodes.tcl`` with ``PRD_ECO_DIODES=plan``) lists every input pin of the six SRAMs with a net, clock and tied pins among them, and every standard cell input on a net that an SRAM output drives, and names a diode ``eco7_diode_N`` for each, in the order of macro, pin and load. A diode protects an SRAM input only from the metal step at which the router joins it to the pin, so it must be reached from the pin through Metal1 and Metal2 alone. The SRAM pins lie on Metal2 and leave the macro upright, so the splice (``PRD_ECO_DIODES=route``) puts each SRAM input's diode into the column of the Metal2 track nearest the pin, with its A pin under the track, in the first row outside the 20 um keep-out of the pin edge that has free sites there (at most 30 rows out), where a straight Metal2 wire from the pin and a Via1 reach it. A diode beside a cell that an SRAM output drives starts on that cell. Those, and any SRAM diode that finds no free column, are legalized with every cell of 1.7 locked. The splice stops if a diode lands in a keep-out, and routes every net that gained a diode again, with the other wires kept. The repair, timing and finish stages are those of ECO 6. The repair counts a net's fanout without its antenna diodes, as sign-off does (``PRD_ECO_DIODES``), since an SRAM output with its new diodes would otherwise read over the fanout limit and has no stronger size. Where a net that gained a diode is over a slew or load limit and its driver has no stronger size, such as a hold delay cell, the repair puts a buf_4 beside the driver for all its loads. No register, port or clock tree cell changes. Sign-off's configuration ``signoff/prd_eco7.toml`` has 1.7's limits and design and a ``[frozen]`` table whose start is 1.7's final database.

@@ -229,10 +229,27 @@ R20 planned ECO 1 to ECO 5 again, byte-equal, and built ECO 6 on them, in the wo
 
 The figures of R20: setup +0.0333 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.152 ns slow; power 25.62 mW and clock network power 7.939 mW (estimates, as above, on a workload run 119 us longer than 1.6's); cell area 1,106,241 um2; static IR drop 0.0965%; stall group +0.288 ns; clock slew 104.8 ps and port register skew 0.115 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.48%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open. The ECO's frozen figures against 1.6's final database, with the goals that its plan gave before the build: 121 cells added (goal at most 374), 17 removed (22), 3 resized (96), 0 moved (0), 212 nets rerouted (704). 1.7 replaces 1.6 at the chip (:doc:`integration`, Release 1.7). Release 1.7 has not been rebuilt by one ``make signoff`` from a clean clone.
 
+Release 1.8
+===========
+
+Commits 2c72ed3 (RTL, patches, flow, sign-off configuration and ``signoff/pending``) and later, built as run R21 (:doc:`../runs/r21_eco7`).
+
+What changed and why: read strictly on the GDS, with the metal and gates inside the SRAMs and each driver or diode counted only from the metal step that joins it, the layouts of 1.1 to 1.7 break the kit's antenna rule at 46 gates behind 23 SRAM inputs, three of them over 220 (``u_front.u_hist.u_hist0.u_mem``, 254, 236 and 225 against 200). Sign-off's antenna check (``check_antennas``) sees none of them. ECO 7 on 1.7's routed database puts a diode beside every SRAM input, in the Metal2 column of its pin so that the router joins it below Metal3, and beside every input that an SRAM output drives, and routes their 909 nets again (:doc:`plan`, Physical ECO of release 1.8). RTL and bench are 1.7's. ``scripts/antenna_strict`` stands in for sign-off's antenna check on the GDS, and each configuration's antenna check has a ``tool:`` row in ``signoff/pending``. ``make signoff`` now builds to ECO 7, signs off ``prd`` and ``prd_eco7`` and runs the strict check on 1.8's GDS, and then signs off 1.2 to 1.7 (``make signoff-earlier``). The repair stage gains one branch for an ECO of diodes (a buffer beside a driver that has no stronger size); ECO 1 to ECO 6 do not take it.
+
+R21 rebuilt 1.1 to 1.7 (1.1 to 1.4 byte-equal to R16), ran the strict check on each release's GDS, and built ECO 7 on 1.7. ``signoff run signoff/prd_eco7.toml --record`` printed::
+
+    SIGNOFF OPEN prd_eco7 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+``signoff run signoff/prd_eco7.toml --release`` on the same build, with ``views/eco7`` in place, then printed::
+
+    SIGNOFF FAIL prd_eco7 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The figures of R21: setup +0.0295 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.153 ns slow; power 25.64 mW and clock network power 7.954 mW (estimates, as above); cell area 1,117,551 um2; static IR drop 0.0965%; stall group +0.295 ns; clock slew 104.8 ps and port register skew 0.116 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.48%), frozen (6 of 6) and goals (13 of 13) pass; mutants 25 of 30, open; the strict antenna check of the GDS passes with no marker. The ECO's frozen figures against 1.7's final database, with the goals that its plan gave before the build: 1 cell added (goal at most 909; sign-off counts no antenna diode), 0 removed (0), 0 resized (909), 0 moved (0), 988 nets rerouted (2,909). 1.8 replaces 1.7 at the chip (:doc:`integration`, Release 1.8). Releases 1.1 to 1.7 keep their antenna faults, each listed in ``signoff/pending``. Release 1.8 has not been rebuilt by one ``make signoff`` from a clean clone.
+
 Figures of the ECO releases
 ===========================
 
-The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.6, each from its release run, were:
+The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.7, each from its release run, were:
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +261,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1.4 (R15, 10a46da)
      - 1.5 (R18, 9f27514)
      - 1.6 (R19, 3aa012d)
+     - 1.7 (R20, 779adb2)
      - Source
    * - Setup, core_clk, slow
      - 8.51 ns, 5% OCV, 255 ps uncertainty
@@ -251,6 +269,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0510 ns (typical +1.512, fast +1.702)
      - +0.0007 ns (typical +1.512, fast +1.702)
+     - +0.0333 ns (typical +1.512, fast +1.702)
      - +0.0333 ns (typical +1.512, fast +1.702)
      - ``signoff`` slack
    * - Hold, fast / slow
@@ -260,6 +279,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0467 / +0.164 ns
      - +0.0484 / +0.160 ns
      - +0.0511 / +0.152 ns
+     - +0.0511 / +0.152 ns
      - ``signoff`` slack
    * - Stall group setup
      - met at slow
@@ -268,9 +288,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.157 ns, 1,420 endpoints
      - +0.302 ns, 1,420 endpoints
      - +0.291 ns, 1,420 endpoints
+     - +0.288 ns, 1,420 endpoints
      - ``make stall-report``
    * - Placement stage setup
      - within 0.43 ns
+     - 1.1's placement
      - 1.1's placement
      - 1.1's placement
      - 1.1's placement
@@ -284,9 +306,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.051 / +0.047 ns
      - +0.001 / +0.048 ns
      - +0.033 / +0.051 ns
+     - +0.033 / +0.051 ns
      - flow's last stage
    * - Longest pass
      - 1,520 cycles
+     - 1,515
      - 1,515
      - 1,515
      - 1,515
@@ -300,6 +324,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 33,173
      - 33,173
      - 33,173
+     - 33,173
      - bench workload
    * - Logic cells
      - 59,000 planned, 62,000 ceiling
@@ -308,6 +333,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 58,106 (``signoff`` size 58,039)
      - 58,224 (``signoff`` size 58,175)
      - 58,780 (``signoff`` size 58,713)
+     - 58,348 (``signoff`` size 58,291)
      - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702, 58,596 and 58,713
    * - Power
      - 30.0 mW
@@ -316,6 +342,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 25.97 mW
      - 25.98 mW
      - 26.02 mW
+     - 25.62 mW
      - ``signoff`` power
    * - Clock network power
      - 12.0 mW
@@ -324,6 +351,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 7.936 mW
      - 7.945 mW
      - 7.963 mW
+     - 7.939 mW
      - ``signoff`` power
    * - Cell area
      - 1,200,000 um2
@@ -332,9 +360,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1,102,214 um2
      - 1,102,524 um2
      - 1,104,482 um2
+     - 1,106,241 um2
      - ``signoff`` placement
    * - Macro area
      - at least 900,600 um2
+     - 900,614 um2
      - 900,614 um2
      - 900,614 um2
      - 900,614 um2
@@ -348,8 +378,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 51.9%, met
      - 51.9%, met
      - 52.0%, met
+     - 52.0%, met
      - ``signoff`` placement, goals
    * - Overflow, router markers, antenna
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
@@ -364,6 +396,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 2.361 / 0.853 ns
      - 2.364 / 0.839 ns
      - 2.372 / 0.842 ns
+     - 2.372 / 0.842 ns
      - ``make clock-report``
    * - Clock slew / port register skew
      - 150 ps / 0.5 ns
@@ -372,8 +405,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 113.99 ps / 0.116 ns
      - 104.7 ps / 0.118 ns
      - 104.8 ps / 0.115 ns
+     - 104.8 ps / 0.115 ns
      - ``signoff`` clocks
    * - Electrical, crossings
+     - met, pass
      - met, pass
      - met, pass
      - met, pass
@@ -388,9 +423,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - rtl and equiv pass; gatesim 24 of 24 in R15; 22 of 24 in R17, where run ``overflow_cont`` fails on the defect with CONT on both netlists, as in RTL, and run ``overflow`` passes
      - rtl, equiv and gatesim (24 of 24) pass
      - rtl, equiv and gatesim (24 of 24) pass
+     - rtl, equiv and gatesim (24 of 24) pass
      - ``signoff`` rtl, equiv, gatesim
    * - Static IR drop
      - 2%
+     - 0.0965%
      - 0.0965%
      - 0.0965%
      - 0.0965%
@@ -404,6 +441,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - clean
      - clean
      - clean
+     - clean
      - ``signoff`` drc, lvs
    * - Coverage
      - 90% lines and branches
@@ -412,12 +450,14 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 99.07% / 97.46% (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
      - 99.07% / 97.46%
      - 99.07% / 97.47%
+     - 99.07% / 97.48%
      - ``signoff`` coverage
    * - Mutants
      - 26 of 30
      - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
+     - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open
      - ``signoff`` mutants

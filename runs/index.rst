@@ -529,3 +529,12 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC and LVS clean
      - 1,106,241
+   * - :doc:`r21_eco7`
+     - 2c72ed3, release 1.8
+     - ECO 7 on 1.7's final database: 2,072 antenna diodes beside the SRAMs' inputs and the inputs that their outputs drive, and one repair buffer; 1.1 to 1.7 rebuilt (1.1 to 1.4 byte-equal to R16), whose GDS the strict antenna check fails at 46 gates and 1.8's passes; the release build is open on the mutants alone; ``signoff run --release``: FAIL on the mutants alone
+     - +0.0295
+     - 0
+     - +0.0511
+     - 0
+     - DRC and LVS clean
+     - 1,117,551

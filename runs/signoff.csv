@@ -104,3 +104,18 @@ prd_eco6,setup_slack_ns,0.033289
 prd_eco6,synth_cells,120614
 prd_eco6,timed_endpoints,28921
 prd_eco6,wire_length_um,3.83053e+06
+prd_eco7,bench_pass_cycles,1515
+prd_eco7,bench_search_cycles,33173
+prd_eco7,cell_area_um2,1.11755e+06
+prd_eco7,core_area_um2,3.85909e+06
+prd_eco7,die_area_um2,3.92112e+06
+prd_eco7,excepted_endpoints,332
+prd_eco7,exceptions,8
+prd_eco7,hold_slack_ns,0.051101
+prd_eco7,max_delays_ns,10.51
+prd_eco7,period_ns,8.51
+prd_eco7,power_mw,25.6372
+prd_eco7,setup_slack_ns,0.029453
+prd_eco7,synth_cells,120614
+prd_eco7,timed_endpoints,28921
+prd_eco7,wire_length_um,3.8509e+06
