@@ -310,6 +310,34 @@ ECO7_CHAINS := build/eco6/flow/reports/scan_chains.txt
 ECO7_TIMING := 0.02
 $(eval $(call eco_flow,eco7,ECO7,eco7,ECO6_FLOW,eco6))
 
+# ECO 8, release 1.9, on the final database of 1.8
+# Resets of both domains that overlap at the pins for fewer than about eight core_clk edges were
+# seen in the core as two resets apart, because the core read the APB reset only through the APB
+# side's state (apb_up_core). The APB reset pin now enters a two-stage synchronizer of the core
+# domain too, and either one, low with the synchronized core reset, sets flush_owed and loads
+# flush_guard.
+ECO8 := build/eco8
+ECO8_PATCHES := $(ECO7_PATCHES) eco/eco8_rtl.patch eco/eco8_tb.patch
+ECO8_PICTURE := runs/r22_eco8_cells.png
+# the registers of flush_owed and flush_guard, whose cones change, are proved by SAT besides those
+# of ECO 4 to ECO 6
+ECO8_PROVE := '^register (u_seq\.|u_fft_rx\.|(flush_owed|flush_guard|acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles|rx_frame_end|rx_flush_done|bin_index|power_index)(\[[0-9]+\])?/)'
+ECO8_BUFFER := yes
+# As in ECO 5 and ECO 6, spliced wires over 200 um are split and the paths within 20 ps of zero are
+# sized on extracted wires. The stamps do not cover ECO8_WIRE: remove eco.odb after changing it.
+ECO8_WIRE := 200
+ECO8_TIMING := 0.02
+# The two stages of the new synchronizer share a clock leaf, so that they sit side by side. The
+# leaves of the core domain's synchronizers near the APB reset pin (clknet_leaf_35 and leaf_38 of
+# core_clk_regs) have no free load in 1.8, and leaf_33 one. The nearest ungated leaf with two,
+# clknet_leaf_40_core_clk_regs, clocks bit 11, 13 and 15 of bridge_rdata, 420 um east of the pin,
+# whose scan enable net has two free loads too; the stages follow bit 11 on its chain. The chains
+# of 1.8 are 1.7's.
+ECO8_SCAN_START := build/eco6/flow/reports/scan_chains.txt
+ECO8_SYNC_NEIGHBOURS := bridge_rdata[11],bridge_rdata[13],bridge_rdata[15]
+ECO8_NEIGHBOURS := u_apb_reset_core.stage1=$(ECO8_SYNC_NEIGHBOURS) u_apb_reset_core.stage2=$(ECO8_SYNC_NEIGHBOURS)
+$(eval $(call eco_flow,eco8,ECO8,eco8,ECO7_FLOW,eco7))
+
 # the DONE slot figures of R15
 # A copy of ECO 3's sources under build/done_slots takes run done_slots
 # (eco/monitor/done_slots_tb.patch) and the monitor eco/monitor/done_slot_monitor.sv, which is
