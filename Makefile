@@ -171,15 +171,15 @@ early: $(FLOW)/place.odb
 # full sign-off from a clean checkout: the flow to 1.1's GDS, the
 # project's own checks (floorplan targets on the placed database, scan shift through every chain
 # of the newest database, the four-state check, the stall and clock reports), 1.1's hand-off
-# views and every check of signoff in both modes for prd, beside them the seven ECOs in turn
-# (their log in build/eco7/eco_make.log), and then ECO 7's own checks, views, sign-off and the
-# strict antenna check of its GDS, which are release 1.8's, and then make signoff-earlier. prd and
-# prd_eco7 record their figures in runs/signoff.csv. One sign-off at -j 8 took up to 23 GB in R16
+# views and every check of signoff in both modes for prd, beside them the eight ECOs in turn
+# (their log in build/eco8/eco_make.log), and then ECO 8's own checks, views, sign-off and the
+# strict antenna check of its GDS, which are release 1.9's, and then make signoff-earlier. prd and
+# prd_eco8 record their figures in runs/signoff.csv. One sign-off at -j 8 took up to 23 GB in R16
 # (prd), beside the ECO flows' few GB. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-# make signoff-earlier signs off releases 1.2 to 1.7 on the same build, two at a time
+# make signoff-earlier signs off releases 1.2 to 1.8 on the same build, two at a time
 # (prd_eco1 beside prd_eco3, then prd_eco2 beside prd_eco4, then prd_eco5 beside prd_eco6, each
-# at -j 5), or one at a time with ECO_SIGNOFF_TOGETHER=no. Three sign-offs side by side at -j 5 ran out of the machine's 48 GB in
+# at -j 5) and then prd_eco7 alone at -j 5, or one at a time with ECO_SIGNOFF_TOGETHER=no. Three sign-offs side by side at -j 5 ran out of the machine's 48 GB in
 # R15: the kernel's report at the kill listed about 16 GB under each sign-off (a python3 process
 # of about 7 GB, klayout and magic DRC and LVS processes of 1 to 3 GB each, and openroad). Two
 # at -j 5 took 36.9 GB at their peak in R16. None of them records its figures, so that no two
@@ -188,34 +188,38 @@ early: $(FLOW)/place.odb
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 5
 ECO_SIGNOFF_TOGETHER ?= yes
-NO_RECORD := ECO1_RECORD= ECO2_RECORD= ECO3_RECORD= ECO4_RECORD= ECO5_RECORD= ECO6_RECORD=
+NO_RECORD := ECO1_RECORD= ECO2_RECORD= ECO3_RECORD= ECO4_RECORD= ECO5_RECORD= ECO6_RECORD= ECO7_RECORD=
 
 .PHONY: signoff signoff-earlier
 signoff: finish
-	status=0; mkdir -p $(ECO7); \
-	$(MAKE) eco7 > $(ECO7)/eco_make.log 2>&1 & eco=$$!; \
+	status=0; mkdir -p $(ECO8); \
+	$(MAKE) eco8 > $(ECO8)/eco_make.log 2>&1 & eco=$$!; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) stall-report clock-report || status=1; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/prd.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$eco || { echo "an ECO failed, see $(ECO7)/eco_make.log"; status=1; }; \
-	tail -60 $(ECO7)/eco_make.log; \
-	$(MAKE) eco7-antenna > $(ECO7)/antenna_make.log 2>&1 & antenna=$$!; \
-	$(MAKE) eco7-signoff-run SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) views-sdc-test VIEWS_DB=$(ECO7_DB) VIEWS=$(ECO7_VIEWS) || status=1; \
-	wait $$antenna || { echo "the strict antenna check of 1.8 failed, see $(ECO7)/antenna.txt"; status=1; }; \
-	tail -3 $(ECO7)/antenna.txt; \
+	wait $$eco || { echo "an ECO failed, see $(ECO8)/eco_make.log"; status=1; }; \
+	tail -60 $(ECO8)/eco_make.log; \
+	$(MAKE) eco8-antenna > $(ECO8)/antenna_make.log 2>&1 & antenna=$$!; \
+	$(MAKE) eco8-signoff-run SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) views-sdc-test VIEWS_DB=$(ECO8_DB) VIEWS=$(ECO8_VIEWS) || status=1; \
+	wait $$antenna || { echo "the strict antenna check of 1.9 failed, see $(ECO8)/antenna.txt"; status=1; }; \
+	tail -3 $(ECO8)/antenna.txt; \
 	$(MAKE) signoff-earlier || status=1; \
 	exit $$status
 
 EARLIER_JOBS = $(if $(filter yes,$(ECO_SIGNOFF_TOGETHER)),$(ECO_SIGNOFF_JOBS),$(SIGNOFF_JOBS))
 
-signoff-earlier: eco7
+signoff-earlier: eco8
 	status=0; \
-	for pair in "eco1 eco3" "eco2 eco4" "eco5 eco6"; do \
+	for pair in "eco1 eco3" "eco2 eco4" "eco5 eco6" "eco7"; do \
 	    set -- $$pair; \
+	    if [ $$# = 1 ]; then \
+	        $(MAKE) $$1-signoff-run $(NO_RECORD) SIGNOFF_JOBS=$(EARLIER_JOBS) > build/$$1_signoff.log 2>&1 || status=1; \
+	        continue; \
+	    fi; \
 	    if [ "$(ECO_SIGNOFF_TOGETHER)" = yes ]; then \
 	        $(MAKE) $$1-signoff-run $(NO_RECORD) SIGNOFF_JOBS=$(EARLIER_JOBS) > build/$$1_signoff.log 2>&1 & first=$$!; \
 	    else \
@@ -224,7 +228,7 @@ signoff-earlier: eco7
 	    $(MAKE) $$2-signoff-run $(NO_RECORD) SIGNOFF_JOBS=$(EARLIER_JOBS) > build/$$2_signoff.log 2>&1 || status=1; \
 	    if [ -n "$$first" ]; then wait $$first || status=1; fi; \
 	done; \
-	cat build/eco1_signoff.log build/eco3_signoff.log build/eco2_signoff.log build/eco4_signoff.log build/eco5_signoff.log build/eco6_signoff.log; \
+	cat build/eco1_signoff.log build/eco3_signoff.log build/eco2_signoff.log build/eco4_signoff.log build/eco5_signoff.log build/eco6_signoff.log build/eco7_signoff.log; \
 	exit $$status
 
 # continuous integration, through global placement
@@ -243,7 +247,7 @@ cases-check:
 rtl-signoff:
 	$(SIGNOFF) run signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rtl
 
-ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff eco3-rtl-signoff eco4-rtl-signoff eco5-rtl-signoff eco6-rtl-signoff eco7-rtl-signoff antenna-strict-test done-slots xcheck ci-flow scan-shift scan-shift-test
+ci: env-check-test cases-check rtl-signoff eco1-rtl-signoff eco2-rtl-signoff eco3-rtl-signoff eco4-rtl-signoff eco5-rtl-signoff eco6-rtl-signoff eco7-rtl-signoff eco8-rtl-signoff antenna-strict-test done-slots xcheck ci-flow scan-shift scan-shift-test
 
 # the check of the environment, seen to stop make with each variable unset or wrong
 .PHONY: env-check-test
