@@ -121,7 +121,7 @@ The block was closed against the outside delays below, counted from the mean clo
      - 0.0
      - 75% of the period
 
-Each delay applies to the inputs and the outputs of its interface. The scan budgets are 2.13 ns (``core_clk``) and 5.0 ns (``apb_clk``) in the functional mode, and 10 ns in the ``shift`` mode. The block was closed with an ``sg13g2_buf_4`` driving every input, an ``sg13g2_buf_8`` driving each clock port, and 20 fF on every output. ``core_rst_n`` and ``apb_rst_n`` have no budget. Each reaches only the first stage of its own synchronizer, within 2 ns of its pin.
+Each delay applies to the inputs and the outputs of its interface. The scan budgets are 2.13 ns (``core_clk``) and 5.0 ns (``apb_clk``) in the functional mode, and 10 ns in the ``shift`` mode. The block was closed with an ``sg13g2_buf_4`` driving every input, an ``sg13g2_buf_8`` driving each clock port, and 20 fF on every output. ``core_rst_n`` and ``apb_rst_n`` have no budget. Each reaches only the first stage of its synchronizers, within 2 ns of its pin: ``core_rst_n`` one in the core domain, and ``apb_rst_n`` one in the APB domain and, from release 1.9, one in the core domain.
 
 ``fft_out_tready`` and ``res_tready`` act on the block's output registers in the cycle in which they arrive, so the neighbour must drive them from a register.
 
@@ -145,11 +145,11 @@ At the P1 sample rate the FIFO covers a stall of at most 64 cycles. The FFT engi
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each may be asserted and released at any time, alone or together. Each is taken through a two-stage synchronizer of its own domain, on assertion and on release, and used as a synchronous reset. The clock must run while its reset is asserted, because every output changes only on a clock edge, also when a reset begins.
+``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each may be asserted and released at any time, alone or together. Each is taken through a two-stage synchronizer of its own domain, on assertion and on release, and used as a synchronous reset. From release 1.9 ``apb_rst_n`` also enters a two-stage synchronizer of the core domain, which only the record of an owed flush answer reads (below). The clock must run while its reset is asserted, because every output changes only on a clock edge, also when a reset begins.
 
 * ``core_rst_n`` alone: the core domain enters and leaves reset on the third ``core_clk`` edge after the pin changes, and its port outputs follow on the fourth. It clears the engine, the core registers, the sample FIFO, the skid buffers and the bridge's core side. The reference memory keeps its contents. While it lasts, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low, and the register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. After it, the block sends a flush frame on the FFT link before anything else.
 * ``apb_rst_n`` alone: clears the APB slave, ``SCRATCH`` and the bridge's APB side, and holds ``apb_pready`` low. The core keeps its registers and the engine keeps running. In the first three ``apb_clk`` cycles after it, a core-side access waits rather than fails.
-* Both, overlapping: the block is reset as at power-up. It cannot tell power-up from a later reset of both domains, so it takes the FFT engine to owe a flush answer and holds its flush beat until that answer comes or until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, 14,000 cycles at LANES = 6 as built. The engine may be reset with the block or not. At power-up, where it is reset too, FLUSHING therefore stays high for about 14,000 ``core_clk`` cycles (119 us) and the engine's answer to the flush after the core's reset ends, a start written meanwhile takes effect when it falls, and the reference memory's window registers refuse accesses until then (interface, Registers). Let both resets overlap for at least three ``core_clk`` edges while the clocks run. A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it either. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets of the block overlap and the latency limit has passed after them.
+* Both, overlapping: the block is reset as at power-up. It cannot tell power-up from a later reset of both domains, so it takes the FFT engine to owe a flush answer and holds its flush beat until that answer comes or until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high, 14,000 cycles at LANES = 6 as built. The engine may be reset with the block or not. At power-up, where it is reset too, FLUSHING therefore stays high for about 14,000 ``core_clk`` cycles (119 us) and the engine's answer to the flush after the core's reset ends, a start written meanwhile takes effect when it falls, and the reference memory's window registers refuse accesses until then (interface, Registers). Let both resets overlap for at least three ``core_clk`` edges while the clocks run; the core then sees both resets together in at least one cycle. Releases 1.6 to 1.8 see the APB reset in the core only through the APB side's state, seven to nine ``core_clk`` edges after the pin falls, and take a shorter overlap as two resets apart (Release 1.9). A core reset alone keeps the record of an owed flush answer, so the engine need not be reset with it either. Do not reset the engine without both resets of the block while it may owe a flush answer: the next flush then waits for an answer that never comes, FLUSHING stays high and CTRL.ENABLE has no effect until both resets of the block overlap and the latency limit has passed after them.
 * The pass-through keeps running through either reset.
 
 FFT engine

@@ -265,7 +265,7 @@ Where requests meet
    * - APB reset during a bridge transfer
      - the APB access is abandoned; the core completes or ignores it, and the next access after the reset works normally
    * - Core and APB resets that overlap
-     - the block is reset as at power-up and takes the FFT engine to owe a flush answer, whether the engine was reset with it or not. The flush beat waits for that answer or, where none comes, until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high (14,000 cycles at LANES = 6), and FLUSHING falls with the answer to the detector's own flush. Every beat up to it is discarded, and the next acquisition takes only its own frame's bins (run ``core_reset``). At power-up FLUSHING therefore stays high for the latency limit and the engine's answer to the flush. **Known defect of release 1.6, repaired in release 1.7**: the overlapping resets took the engine to owe no flush answer, so with an engine that was not reset the wait ended on the answer to an earlier flush, and after a further core reset the next acquisition took a frame's bins as its own
+     - the block is reset as at power-up and takes the FFT engine to owe a flush answer, whether the engine was reset with it or not. The flush beat waits for that answer or, where none comes, until the latency limit of the FFT link has passed in cycles with ``fft_in_tready`` high (14,000 cycles at LANES = 6), and FLUSHING falls with the answer to the detector's own flush. Every beat up to it is discarded, and the next acquisition takes only its own frame's bins (run ``core_reset``). Resets whose pins overlap for at least three ``core_clk`` edges count as overlapping. At power-up FLUSHING therefore stays high for the latency limit and the engine's answer to the flush. **Known defect of releases 1.6 to 1.8, repaired in release 1.9**: the core took pins that overlap for fewer than about eight ``core_clk`` edges as a core reset alone followed by an APB reset alone, so it kept the record of an earlier flush beat, and 1.7 and 1.8 did not load the guard; with an engine reset at the same time the flush beat never moved, FLUSHING stayed high and CTRL.ENABLE had no effect until a longer reset of both domains. **Known defect of release 1.6, repaired in release 1.7**: the overlapping resets took the engine to owe no flush answer, so with an engine that was not reset the wait ended on the answer to an earlier flush, and after a further core reset the next acquisition took a frame's bins as its own
    * - Core reset while the FFT engine owes bins
      - after the reset, flush frame, every beat discarded up to and including the answer to that flush
    * - CTRL.ENABLE written to 0 while running, after the first record has been produced and before the last

@@ -448,7 +448,7 @@ Each domain has its own reset (``core_rst_n``, ``apb_rst_n``), taken through a t
 
 * A reset of the core domain alone clears the engine, the registers of the core domain except ``flush_owed`` and ``flush_guard``, the FIFO, the skid buffers and the bridge's core side. During it, ``smp_tready``, ``fft_in_tready``, ``fft_out_tvalid`` and ``res_tvalid`` are low. The register file answers every core-side access with ``apb_pslverr`` after one wait state, without the bridge. A reset that spans a single ``core_clk`` edge is a full reset, and the core side keeps its out-of-reset state low for four cycles after every reset, longer than an ``apb_clk`` period, so the APB side always sees it. A waiting access then ends with ``apb_pslverr``, or with the core's answer where the core had answered it before the reset. After it, the flush of the FFT link follows, and the reference memory contents are kept.
 * A reset of the APB domain alone clears the APB slave, ``SCRATCH`` and the bridge's APB side, and ``apb_pready`` stays low. The core's registers keep their values and the engine keeps running. A bridge access that the core had already performed stays performed.
-* Resets of both domains that overlap reset the block as at power-up, and set ``flush_owed`` and load ``flush_guard`` with the latency limit of the FFT link (Acquisition sequence), because the FFT engine may or may not have been reset with the block. The core sees the APB reset through the APB side's out-of-reset state, which is low during an APB reset and for three ``apb_clk`` cycles after it, synchronized into the core domain by two flops that no reset clears. ``flush_owed`` is set and ``flush_guard`` loaded in every ``core_clk`` cycle in which the core is in reset and that synchronized state is low, so also by a core reset that begins within those three cycles after an APB reset.
+* Resets of both domains that overlap reset the block as at power-up, and set ``flush_owed`` and load ``flush_guard`` with the latency limit of the FFT link (Acquisition sequence), because the FFT engine may or may not have been reset with the block. The core sees the APB reset in two ways, each through two flops of the core domain that no reset clears: the ``apb_rst_n`` pin itself, through a second synchronizer (``u_apb_reset_core``) built as the core reset's, and the APB side's out-of-reset state, which is low during an APB reset and for three ``apb_clk`` cycles after it. ``flush_owed`` is set and ``flush_guard`` loaded in every ``core_clk`` cycle in which the synchronized core reset is low and either of the two is low. The two reset pins pass through synchronizers of the same clock and depth, so pins that fall together and rise together after at least three ``core_clk`` edges are low together at the synchronizers' outputs for at least one cycle, also where a synchronizer resolves an edge a cycle late. A core reset that begins within three ``apb_clk`` cycles after an APB reset sets the flag too. In ``test_mode`` both synchronizers are held released.
 * The pass-through stages have no reset and keep their two cycles of latency through either reset.
 
 Clocks and modes
@@ -746,3 +746,12 @@ Physical ECO of release 1.8
 Release 1.8 adds antenna diodes to the layout of release 1.7 as a seventh ECO, on its routed database (``build/eco6/flow/final.odb``), and changes neither RTL nor bench: its sources are 1.7's (``make eco7-source``). Read strictly (Physical plan), the GDS of 1.1 to 1.7 breaks the antenna rule on three address inputs of ``u_front.u_hist.u_hist0.u_mem``, where the SRAM's own metal and small input gates leave little room for the metal that reaches them before their driver does. The router's antenna repair cannot see this, and rerouting would move such faults to other SRAM nets, so every SRAM input gets a diode rather than the three.
 
 The plan (``flow/eco_diodes.tcl`` with ``PRD_ECO_DIODES=plan``) lists every input pin of the six SRAMs with a net, clock and tied pins among them, and every standard cell input on a net that an SRAM output drives, and names a diode ``eco7_diode_N`` for each, in the order of macro, pin and load. A diode protects an SRAM input only from the metal step at which the router joins it to the pin, so it must be reached from the pin through Metal1 and Metal2 alone. The SRAM pins lie on Metal2 and leave the macro upright, so the splice (``PRD_ECO_DIODES=route``) puts each SRAM input's diode into the column of the Metal2 track nearest the pin, with its A pin under the track, in the first row outside the 20 um keep-out of the pin edge that has free sites there (at most 30 rows out), where a straight Metal2 wire from the pin and a Via1 reach it. A diode beside a cell that an SRAM output drives starts on that cell. Those, and any SRAM diode that finds no free column, are legalized with every cell of 1.7 locked. The splice stops if a diode lands in a keep-out, and routes every net that gained a diode again, with the other wires kept. The repair, timing and finish stages are those of ECO 6. The repair counts a net's fanout without its antenna diodes, as sign-off does (``PRD_ECO_DIODES``), since an SRAM output with its new diodes would otherwise read over the fanout limit and has no stronger size. Where a net that gained a diode is over a slew or load limit and its driver has no stronger size, such as a hold delay cell, the repair puts a buf_4 beside the driver for all its loads. No register, port or clock tree cell changes. Sign-off's configuration ``signoff/prd_eco7.toml`` has 1.7's limits and design and a ``[frozen]`` table whose start is 1.7's final database.
+
+Functional ECO of release 1.9
+-----------------------------
+
+Release 1.9 takes the ``apb_rst_n`` pin into the core domain for the flush bookkeeping (Resets) as an eighth ECO, on the routed database of release 1.8 (``build/eco7/flow/final.odb``). Its patches ``eco/eco8_rtl.patch`` and ``eco/eco8_tb.patch`` apply after 1.8's twelve, which are 1.7's, to a copy under ``build/eco8/src`` (``make eco8-source``). The RTL patch changes only the top: it adds ``u_apb_reset_core``, a ``prd_reset_sync`` of ``apb_rst_n`` on ``core_clk``, and the term that sets ``flush_owed`` and loads ``flush_guard`` reads it beside ``apb_up_core``. In the netlist the inputs of ``flush_owed`` and of the fourteen bits of ``flush_guard`` change and the two stages of the synchronizer are added, which with the new cones take 59 cells of the patched synthesis. The splice removes the 43 cells of the old cones, all of ECO 6, that load nothing else.
+
+The two stages share a clock leaf, so that they sit side by side. The core domain's leaves next to the APB reset pin have no free load, so they take ``clknet_leaf_40_core_clk_regs``, the nearest ungated leaf with two, and its scan enable, and follow bit 11 of ``bridge_rdata`` on its chain (``ECO8_NEIGHBOURS`` in ``flow/eco.mk``). The wire from the pin to the first stage is held to 2 ns by the constraints' bound on the reset pins. The plan starts from ECO 6's chain report, which is 1.8's, and proves by SAT the register inputs of ``flush_owed`` and ``flush_guard`` besides those of ECO 4 to ECO 6. The repair and the timing stage are those of ECO 6, with the same 200 um, but the timing stage sizes only paths within 10 ps of zero: sizing a buffer on a path at +0.015 ns loaded its start and its rerouted net, and a sibling path of the same start then read -0.013 ns once extracted (``ECO8_TIMING`` in ``flow/eco.mk``). The 2,075 antenna diodes of 1.8 stay; the strict antenna check reads 1.9's GDS as it read 1.8's (``make eco8-antenna``).
+
+The change cannot be made in metal only, for the reasons of ECO 2. ``make eco8-layers`` lists the layers that change against 1.8 (integration notes, Release 1.9). Sign-off's configuration ``signoff/prd_eco8.toml`` has 1.7's and 1.8's limits, the design patched fourteen times, and a ``[frozen]`` table whose start is 1.8's final database, with the new registers and the removed cells excepted.

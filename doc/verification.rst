@@ -369,7 +369,7 @@ The ``noise_zero`` acquisition took the bins of the ``p1_short`` frame as its ow
 
 Not run or not checked:
 
-* Trial 7 tries one order of release, the core domain first while the APB reset is still asserted. Resets that overlap at the pins but not after their synchronizers are not tried. In the RTL the synchronizers are held released in ``test_mode``, so the flag is not cleared there, but the ECO's cone reads the two synchronizers' flops directly, because its plan proves nets equal with ``test_mode`` held low, as sign-off's ``equiv`` compares the netlists. In capture the netlist can therefore clear the flag where the RTL does not. No run covers ``test_mode``.
+* Trial 7 tries one order of release, the core domain first while the APB reset is still asserted. Resets that overlap at the pins but not after their synchronizers are not tried in the benches of 1.6 to 1.8, whose core sees the APB reset only through the APB side's state, seven to nine ``core_clk`` edges after the pin falls; release 1.9's bench tries them (trial 11). In the RTL the synchronizers are held released in ``test_mode``, so the flag is not cleared there, but the ECO's cone reads the two synchronizers' flops directly, because its plan proves nets equal with ``test_mode`` held low, as sign-off's ``equiv`` compares the netlists. In capture the netlist can therefore clear the flag where the RTL does not. No run covers ``test_mode``.
 * An FFT engine that loses an owed flush answer, for example because it is reset alone, leaves the next flush beat waiting, FLUSHING high and CTRL.ENABLE without effect until both resets of the block overlap. No trial drives it, and the integration notes ask that the engine be reset only with the block.
 * Trial 7 has no acquisition of its own and relies on the full case that ends the run.
 
@@ -401,6 +401,32 @@ Not run or not checked:
 * The ECO's netlist can set ``flush_owed`` and load ``flush_guard`` in scan capture where the RTL does not, for the reason given under release 1.6. No run covers ``test_mode``.
 * An FFT engine that loses an owed flush answer without resets of both domains, for example because it is reset alone, leaves FLUSHING high until both resets of the block overlap and the guard has run out after them. No trial drives it.
 * Power-up with the engine reset takes the guard of about 14,000 cycles before the flush beat in every run, which lengthens each run by about 0.12 ms of simulated time.
+
+Release 1.9
+===========
+
+The testbench of 1.9 is that of 1.8, which is 1.7's, with ``eco/eco8_tb.patch`` applied after ``eco/eco6_tb.patch``, and its RTL is that of 1.8 with ``eco/eco8_rtl.patch`` applied after ``eco/eco6_rtl.patch``. ``make eco8-source`` writes them to ``build/eco8/src``. The patch changes the power-up of run ``core_reset`` and adds trial 11 to it, before the full case that ends the run. The other eleven runs are 1.8's.
+
+Resets that overlap only at the pins
+------------------------------------
+
+Run ``core_reset`` powers up with both reset pins low from the start and releases them together 0.3 ``core_clk`` periods after the third ``core_clk`` edge, the shortest overlap that the integration notes allow. Its port checks begin with the sixth edge, as after the longer power-up reset of the other runs. The flush frame after power-up must move between 14,000 and 21,200 cycles after the pins rose.
+
+In trial 11 a core reset alone sends a flush frame whose answer is held. 500 cycles later both pins fall at one instant, 0.3 ``core_clk`` periods after an edge, and rise at one instant, the same phase after the third, fifth or eighth ``core_clk`` edge from the fall. The engine model is reset at the fall and drops the held answer. SCRATCH, written before the resets, must read 0 in the first access after them. For 13,800 cycles no flush frame may move and FLUSHING must read high. The flush frame must then move between 14,000 and 21,200 cycles after the pins rose, FLUSHING must stay high for 200 cycles while its answer is held and read low once it has been given, and a ``p1_short`` acquisition must then pass. The trial runs once for each of the three overlaps.
+
+On 1.8's RTL (a copy of 1.9's sources outside the repository with 1.8's ``prd.sv``, built with Verilator as sign-off builds the bench, run R22) run ``core_reset`` fails in trial 11 at the first overlap::
+
+    BENCH FAIL core reset 11: no flush frame within 21200 cycles of resets 3 edges long
+
+The power-up passes there: Verilator starts every flop at zero, so 1.8's synchronized APB state reads low from the first edge and the short power-up reset is seen as overlapping. On 1.9's RTL the run passes, with the flush frame 14,006 cycles after the pins rose at power-up and at each of the three overlaps.
+
+Not run or not checked:
+
+* Trial 11 tries one phase of the pins against ``core_clk`` and ``apb_clk`` for each overlap. A synchronizer that resolves an edge a cycle late is not simulated; that two synchronizers of the same clock and depth leave at least one common cycle for pins that overlap for three edges is read from the RTL (specification, Resets).
+* Resets of both domains that overlap only at the pins while an engine that is not reset owes only the bins of a frame that the reset cut are not tried.
+* A core reset that begins within three ``apb_clk`` cycles after an APB reset alone, which the set term takes through the APB side's state, is not tried, as in 1.6 to 1.8.
+* The gate-level runs of sign-off start the flops at random and at all ones. Whether the power-up of run ``core_reset`` fails on 1.8's netlists from such starts was not run.
+* As in 1.7, the netlist can set ``flush_owed`` and load ``flush_guard`` in scan capture where the RTL does not, and no run covers ``test_mode``.
 
 Antennas
 ========

@@ -323,10 +323,14 @@ ECO8_PICTURE := runs/r22_eco8_cells.png
 # of ECO 4 to ECO 6
 ECO8_PROVE := '^register (u_seq\.|u_fft_rx\.|(flush_owed|flush_guard|acq_done|arm|run|start|tx_abort|peak_clear|record_last|pass_base|pass_kind|pass_symbol|pass_cycles|rx_frame_end|rx_flush_done|bin_index|power_index)(\[[0-9]+\])?/)'
 ECO8_BUFFER := yes
-# As in ECO 5 and ECO 6, spliced wires over 200 um are split and the paths within 20 ps of zero are
-# sized on extracted wires. The stamps do not cover ECO8_WIRE: remove eco.odb after changing it.
+# As in ECO 5 and ECO 6, spliced wires over 200 um are split. The timing stage sizes the paths
+# within 10 ps of zero on extracted wires: at 20 ps its first build sized place32482 (buf_4 to
+# buf_8) on a path at +0.015 ns, whose start bin_current[2] of u_binbuf also drives place32481,
+# and with the larger load and the rerouted net of bin_current[2] that branch read -0.013 ns once
+# extracted, where the stage's reading on the old wires gave +0.033 ns. The stamps do not cover
+# ECO8_WIRE or ECO8_TIMING: remove eco.odb after changing either.
 ECO8_WIRE := 200
-ECO8_TIMING := 0.02
+ECO8_TIMING := 0.01
 # The two stages of the new synchronizer share a clock leaf, so that they sit side by side. The
 # leaves of the core domain's synchronizers near the APB reset pin (clknet_leaf_35 and leaf_38 of
 # core_clk_regs) have no free load in 1.8, and leaf_33 one. The nearest ungated leaf with two,
