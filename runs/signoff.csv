@@ -119,3 +119,18 @@ prd_eco7,setup_slack_ns,0.029453
 prd_eco7,synth_cells,120614
 prd_eco7,timed_endpoints,28921
 prd_eco7,wire_length_um,3.8509e+06
+prd_eco8,bench_pass_cycles,1515
+prd_eco8,bench_search_cycles,33173
+prd_eco8,cell_area_um2,1.11847e+06
+prd_eco8,core_area_um2,3.85909e+06
+prd_eco8,die_area_um2,3.92112e+06
+prd_eco8,excepted_endpoints,340
+prd_eco8,exceptions,8
+prd_eco8,hold_slack_ns,0.051102
+prd_eco8,max_delays_ns,10.51
+prd_eco8,period_ns,8.51
+prd_eco8,power_mw,25.6546
+prd_eco8,setup_slack_ns,0.014921
+prd_eco8,synth_cells,121589
+prd_eco8,timed_endpoints,28929
+prd_eco8,wire_length_um,3.86082e+06
