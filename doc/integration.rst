@@ -179,7 +179,7 @@ Antennas
 
 OpenROAD's abstract carries no antenna values, so the top's ``check_antennas`` sees no gate area behind the block's pins, and a net that crosses the block edge can break the kit's antenna rule in the GDS while the check passes. Before global routing the top must place an ``sg13g2_antennanp`` diode beside each input pin of the block and beside each gate that the block's outputs drive, and then run ``global_connect`` and ``detailed_placement``. Sign-off does not see these antennas either, and the kit's own antenna deck misses most of them, because it counts a driver that only a higher metal joins. The top's GDS must therefore also pass a stricter copy of the kit's antenna deck that gives no credit to such a driver; ``scripts/antenna_strict`` is such a copy, run on a GDS (verification notes, Antennas).
 
-Inside the block, sign-off's antenna check (``check_antennas`` on the routed database) found no violation in any release. The same strict reading of the block's own GDS, which counts the metal and gates inside the SRAMs, finds 46 gates over the ratio limit of 200 in release 1.1 (run R21), behind 23 inputs of three SRAMs: three of ``u_front.u_hist.u_hist0.u_mem`` at 254 (Metal2), 236 and 225 (Metal4), and the others of ``u_hist0``, ``u_hist2`` and ``u_engine.u_refmem.u_ref.u_mem`` at 200 to 206. Releases 1.2 to 1.7 keep these routes (Release 1.8 gives each release's count). Release 1.8 puts a diode beside every SRAM input and beside every input that an SRAM output drives.
+Inside the block, sign-off's antenna check (``check_antennas`` on the routed database) found no violation in any release. The same strict reading of the block's own GDS, which counts the metal and gates inside the SRAMs, finds 46 gates over the ratio limit of 200 in release 1.1 (run R21), behind 23 inputs of three SRAMs: three of ``u_front.u_hist.u_hist0.u_mem`` at 254 (Metal2), 236 and 225 (Metal4), and the others of ``u_hist0``, ``u_hist2`` and ``u_engine.u_refmem.u_ref.u_mem`` at 200 to 206. Releases 1.2 to 1.7 keep these routes (Release 1.8 gives each release's count). Release 1.8 puts a diode beside every SRAM input and beside every input that an SRAM output drives, and release 1.9 keeps them: the strict reading of its GDS has no marker (R22).
 
 Release 1.2
 ===========
@@ -267,3 +267,14 @@ Release 1.8 (commit 2c72ed3, run R21) is ECO 7 on the layout of release 1.7 and 
 R21's sign-off measured 25.64 mW at the typical corner on the workload run (7.954 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0295 ns at the slow corner and hold slack +0.0511 ns at the fast corner. The timing models of the ports change by up to 0.107 ns at the slow corner (``smp_tdata[2]``; ``fft_out_tready`` 0.097 ns, ``test_mode`` 0.089 ns), 0.084 ns typical and 0.066 ns fast, as the rerouted SRAM nets and the diodes' load move the paths behind them. Budget the sample, FFT and test ports again from ``views/eco7``, and rebalance the top to the clock table below.
 
 .. include:: integration_clocks_eco7.inc
+
+Release 1.9
+===========
+
+Release 1.9 (run R22) is ECO 8 on the layout of release 1.8 and replaces 1.8. At the ports one thing changed: resets of both domains whose pins overlap for at least three ``core_clk`` edges are now seen together in the core, so the block takes the FFT engine to owe a flush answer after them and holds its flush beat as Resets describes, for every overlap of three edges or more. Releases 1.6 to 1.8 took pins that overlap for fewer than about eight edges as two resets apart; with the engine reset at the same time the flush beat never moved, FLUSHING stayed high and CTRL.ENABLE had no effect until a longer reset of both domains. Pins, pin order, outline, supply straps, port budgets and the reset rules are 1.8's, and the LEF abstract is byte-equal to 1.8's.
+
+ECO 8 adds the two flip-flops of ``u_apb_reset_core``, which take ``apb_rst_n`` into the core domain, on clock leaf ``clknet_leaf_40_core_clk_regs``, so the clock tree gains two sinks (6,747 registers of ``core_clk`` in the table below), and chain 3 grows from 2,245 to 2,247 flip-flops with the two stages after ``bridge_rdata[11]``'s register. Test patterns must be regenerated from 1.9's netlist. The new cones of ``flush_owed`` and ``flush_guard`` replace 43 cells of ECO 6, and the repair adds 39 buffers on their long wires. ``make eco8-layers`` lists 16 of the GDS's 34 layers as changed against 1.8: Activ, GatPoly, Cont, Metal1 (shapes and pins) to Metal5, Via1 to Via4 and Recog.diode (x 5 to 2,096 um, y 541 to 1,558 um), and NWell and pSD at the two new flip-flops (x 1,996 to 2,030 um, y 1,472 to 1,484 um). TopVia1 and TopMetal1 are unchanged. A mask set of 1.8 therefore needs new front-end masks, NWell and pSD among them, and new masks for Metal1 to Metal5 and Via1 to Via4. Take the LEF and Liberty files from ``views/eco8`` (written by ``make eco8-views`` under ``build/eco8/views``, with the GDS, netlists, SPEF and both SDC files); ``views/eco7`` stays as 1.8's.
+
+R22's sign-off measured 25.65 mW at the typical corner on the workload run (7.960 mW of it clock; the SRAMs' share is an estimate, as above), a static IR drop of 0.0965% (1.158 mV), setup slack +0.0149 ns at the slow corner and hold slack +0.0511 ns at the fast corner. In the timing models the setup arcs of ``fft_in_tvalid``, ``fft_in_tlast`` and ``fft_in_tuser`` grow by up to 0.645 ns at the slow corner (to 1.33 ns), 0.348 ns typical and 0.212 ns fast, because the flush answer that these ports form now reaches the new cones of ``flush_owed`` and ``flush_guard``; sign-off met them against the block's 3.8 ns budget of the FFT input. ``apb_rst_n`` gains setup and hold arcs to ``core_clk``, from its synchronizer in the core domain, which the top replaces with its asynchronous reset constraints as it does the pin's arcs to ``apb_clk``; those move by up to 0.098 ns, since the pin's net now also runs through a buffer towards the new synchronizer. No other pin's model moves by more than 0.052 ns (``fft_in_tready``'s clock-to-output). The clock arrivals in the table below differ from 1.8's by at most 7 ps. Budget the FFT input ports again from ``views/eco8``, and rebalance the top to the clock table below.
+
+.. include:: integration_clocks_eco8.inc

@@ -246,10 +246,27 @@ R21 rebuilt 1.1 to 1.7 (1.1 to 1.4 byte-equal to R16), ran the strict check on e
 
 The figures of R21: setup +0.0295 ns at the slow corner (typical +1.512, fast +1.702); hold +0.0511 ns fast and +0.153 ns slow; power 25.64 mW and clock network power 7.954 mW (estimates, as above); cell area 1,117,551 um2; static IR drop 0.0965%; stall group +0.295 ns; clock slew 104.8 ps and port register skew 0.116 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24), coverage (99.07% / 97.48%), frozen (6 of 6) and goals (13 of 13) pass; mutants 25 of 30, open; the strict antenna check of the GDS passes with no marker. The ECO's frozen figures against 1.7's final database, with the goals that its plan gave before the build: 1 cell added (goal at most 909; sign-off counts no antenna diode), 0 removed (0), 0 resized (909), 0 moved (0), 988 nets rerouted (2,909). 1.8 replaces 1.7 at the chip (:doc:`integration`, Release 1.8). Releases 1.1 to 1.7 keep their antenna faults, each listed in ``signoff/pending``. Release 1.8 has not been rebuilt by one ``make signoff`` from a clean clone.
 
+Release 1.9
+===========
+
+Commits 1d7c977 (RTL and bench patches, flow and sign-off configuration) and later, built as run R22 (:doc:`../runs/r22_eco8`).
+
+What changed and why: the core of 1.6 to 1.8 saw an APB reset only through the APB side's out-of-reset state, which falls seven to nine ``core_clk`` edges after ``apb_rst_n``, so resets of both domains whose pins overlapped for fewer than about eight edges were taken as two resets apart. ``flush_owed`` then kept the mark of an earlier flush beat and ``flush_guard`` was not loaded, and with the FFT engine reset at the same time the flush beat never moved again. ECO 8 on 1.8's routed database takes ``apb_rst_n`` through a second two-stage synchronizer into the core domain and sets the flag and loads the guard while either it or the APB side's state is low during a core reset (:doc:`plan`, Resets and Functional ECO of release 1.9). Run ``core_reset`` now powers up with both resets released three ``core_clk`` edges after the clocks start and ends with trial 11, both pins low together for 3, 5 and 8 edges with the engine reset at the fall; on 1.8's RTL it fails at three edges (:doc:`verification`, Release 1.9). ``make signoff`` now builds to ECO 8, signs off ``prd`` and ``prd_eco8`` and runs the strict antenna check on 1.9's GDS, and then signs off 1.2 to 1.8 (``make signoff-earlier``). ECO 8's timing stage sizes paths within 10 ps of zero, where ECO 5 to ECO 7 use 20 ps.
+
+R22 ran the repair stages of ECO 1 to ECO 6 again under the repair script of f2aa156, and every database of ECO 1 to ECO 7 came out byte-equal to R21's. It then built ECO 8 on 1.8. ``signoff run signoff/prd_eco8.toml --record`` printed::
+
+    SIGNOFF OPEN prd_eco8 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+``signoff run signoff/prd_eco8.toml --release`` on the same build, with ``views/eco8`` in place, then printed::
+
+    SIGNOFF FAIL prd_eco8 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The figures of R22: setup +0.0149 ns at the slow corner (typical +1.471, fast +1.659); hold +0.0511 ns fast and +0.153 ns slow; power 25.65 mW and clock network power 7.960 mW (estimates, as above); cell area 1,118,472 um2; static IR drop 0.0965%; stall group +0.295 ns; clock slew 104.8 ps and port register skew 0.116 ns; DRC, LVS, equiv, rtl, crossings, gatesim (24 of 24, the short power-up from three random starts and from all ones among them), coverage (99.07% / 97.48%), frozen (7 of 7) and goals (13 of 13) pass; mutants 25 of 30, open; the strict antenna check of the GDS passes with no marker. The ECO's frozen figures against 1.8's final database, with the goals that its plan gave before the build: 98 cells added (goal at most 271), 43 removed (43), 0 resized (59), 0 moved (0), 223 nets rerouted (509). 1.9 replaces 1.8 at the chip (:doc:`integration`, Release 1.9). Releases 1.6 to 1.8 keep the defect, described in the interface document. Release 1.9 has not been rebuilt by one ``make signoff`` from a clean clone.
+
 Figures of the ECO releases
 ===========================
 
-The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.7, each from its release run, were:
+The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 to 1.8, each from its release run, were:
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +279,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1.5 (R18, 9f27514)
      - 1.6 (R19, 3aa012d)
      - 1.7 (R20, 779adb2)
+     - 1.8 (R21, 2c72ed3)
      - Source
    * - Setup, core_clk, slow
      - 8.51 ns, 5% OCV, 255 ps uncertainty
@@ -271,6 +289,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0007 ns (typical +1.512, fast +1.702)
      - +0.0333 ns (typical +1.512, fast +1.702)
      - +0.0333 ns (typical +1.512, fast +1.702)
+     - +0.0295 ns (typical +1.512, fast +1.702)
      - ``signoff`` slack
    * - Hold, fast / slow
      - 50 ps uncertainty
@@ -280,6 +299,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.0484 / +0.160 ns
      - +0.0511 / +0.152 ns
      - +0.0511 / +0.152 ns
+     - +0.0511 / +0.153 ns
      - ``signoff`` slack
    * - Stall group setup
      - met at slow
@@ -289,9 +309,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.302 ns, 1,420 endpoints
      - +0.291 ns, 1,420 endpoints
      - +0.288 ns, 1,420 endpoints
+     - +0.295 ns, 1,420 endpoints
      - ``make stall-report``
    * - Placement stage setup
      - within 0.43 ns
+     - 1.1's placement
      - 1.1's placement
      - 1.1's placement
      - 1.1's placement
@@ -307,9 +329,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - +0.001 / +0.048 ns
      - +0.033 / +0.051 ns
      - +0.033 / +0.051 ns
+     - +0.029 / +0.051 ns
      - flow's last stage
    * - Longest pass
      - 1,520 cycles
+     - 1,515
      - 1,515
      - 1,515
      - 1,515
@@ -325,6 +349,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 33,173
      - 33,173
      - 33,173
+     - 33,173
      - bench workload
    * - Logic cells
      - 59,000 planned, 62,000 ceiling
@@ -333,6 +358,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 58,106 (``signoff`` size 58,039)
      - 58,224 (``signoff`` size 58,175)
      - 58,780 (``signoff`` size 58,713)
+     - 58,348 (``signoff`` size 58,291)
      - 58,348 (``signoff`` size 58,291)
      - flow synthesis report; ``signoff`` size reads 58,923, 58,923, 58,702, 58,596 and 58,713
    * - Power
@@ -343,6 +369,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 25.98 mW
      - 26.02 mW
      - 25.62 mW
+     - 25.64 mW
      - ``signoff`` power
    * - Clock network power
      - 12.0 mW
@@ -352,6 +379,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 7.945 mW
      - 7.963 mW
      - 7.939 mW
+     - 7.954 mW
      - ``signoff`` power
    * - Cell area
      - 1,200,000 um2
@@ -361,9 +389,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 1,102,524 um2
      - 1,104,482 um2
      - 1,106,241 um2
+     - 1,117,551 um2
      - ``signoff`` placement
    * - Macro area
      - at least 900,600 um2
+     - 900,614 um2
      - 900,614 um2
      - 900,614 um2
      - 900,614 um2
@@ -379,6 +409,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 51.9%, met
      - 52.0%, met
      - 52.0%, met
+     - 52.3%, met
      - ``signoff`` placement, goals
    * - Overflow, router markers, antenna
      - 0, 0, 0
@@ -388,6 +419,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
+     - 0, 0, 0 (strict reading of the GDS: 0 markers)
      - flow, ``signoff`` routing, antenna
    * - Clock insertion, mean / skew
      - as short as the floorplan allows
@@ -397,6 +429,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 2.364 / 0.839 ns
      - 2.372 / 0.842 ns
      - 2.372 / 0.842 ns
+     - 2.380 / 0.842 ns
      - ``make clock-report``
    * - Clock slew / port register skew
      - 150 ps / 0.5 ns
@@ -406,8 +439,10 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 104.7 ps / 0.118 ns
      - 104.8 ps / 0.115 ns
      - 104.8 ps / 0.115 ns
+     - 104.8 ps / 0.116 ns
      - ``signoff`` clocks
    * - Electrical, crossings
+     - met, pass
      - met, pass
      - met, pass
      - met, pass
@@ -424,9 +459,11 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - rtl, equiv and gatesim (24 of 24) pass
      - rtl, equiv and gatesim (24 of 24) pass
      - rtl, equiv and gatesim (24 of 24) pass
+     - rtl, equiv and gatesim (24 of 24) pass
      - ``signoff`` rtl, equiv, gatesim
    * - Static IR drop
      - 2%
+     - 0.0965%
      - 0.0965%
      - 0.0965%
      - 0.0965%
@@ -442,6 +479,7 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - clean
      - clean
      - clean
+     - clean
      - ``signoff`` drc, lvs
    * - Coverage
      - 90% lines and branches
@@ -451,12 +489,14 @@ The README gives the figures of 1.0, 1.1 and the current release. Those of 1.2 t
      - 99.07% / 97.46%
      - 99.07% / 97.47%
      - 99.07% / 97.48%
+     - 99.07% / 97.48%
      - ``signoff`` coverage
    * - Mutants
      - 26 of 30
      - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open (R15, before the trials with CONT); unmeasured since, while run ``overflow_cont`` fails (R17)
+     - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open
      - 25 of 30, open

@@ -435,7 +435,7 @@ Sign-off's antenna check is ``check_antennas`` on the routed database. It sees a
 
 ``make antenna-strict-test``, which CI runs, draws three small layouts (``tests/antenna/make_cases.py``): a gate whose poly carries a 200 um2 Metal1 plate (ratio 985), the same with a diode joined on Metal1, and the same with the diode joined only through Metal2, which the kit's deck passes because it finds a diode on the net. The check must fail on the first and the third, naming the gate's cell and its Metal1 ratio, pass on the second, and fail on the second's report with rule Ant.g removed.
 
-R21 ran the check on the GDS of 1.1 and of each ECO release (:doc:`../runs/r21_eco7`). On 1.1 to 1.7 it failed with the same 46 gates, two behind each of 23 SRAM inputs: three of ``u_front.u_hist.u_hist0.u_mem`` at 254 (Metal2), 236 and 225 (Metal4), and twenty of ``u_hist0``, ``u_hist2`` and ``u_engine.u_refmem.u_ref.u_mem`` at 200 to 206. On 1.8 it passed with no marker of any of the deck's 31 rules (939 s at four threads). Each configuration's antenna check has a ``tool:`` row in ``signoff/pending`` with these figures. A trial of the ECO on 1.1's database with diodes that the legalizer had moved aside left one SRAM input at 206, its diode joined through Metal3, which is why the release's diodes sit in the Metal2 column of their pins.
+R21 ran the check on the GDS of 1.1 and of each ECO release (:doc:`../runs/r21_eco7`). On 1.1 to 1.7 it failed with the same 46 gates, two behind each of 23 SRAM inputs: three of ``u_front.u_hist.u_hist0.u_mem`` at 254 (Metal2), 236 and 225 (Metal4), and twenty of ``u_hist0``, ``u_hist2`` and ``u_engine.u_refmem.u_ref.u_mem`` at 200 to 206. On 1.8 it passed with no marker of any of the deck's 31 rules (939 s at four threads). R22 ran it on 1.9's GDS, which keeps 1.8's diodes, and it passed with no marker (1,045 s at four threads, :doc:`../runs/r22_eco8`). Each configuration's antenna check has a ``tool:`` row in ``signoff/pending`` with these figures. A trial of the ECO on 1.1's database with diodes that the legalizer had moved aside left one SRAM input at 206, its diode joined through Metal3, which is why the release's diodes sit in the Metal2 column of their pins.
 
 Not run or not checked:
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R20's of ``prd_eco6`` (release 1.7), R19's of ``prd_eco5`` (release 1.6), R18's of ``prd_eco4`` (release 1.5), R15's of ``prd`` and ``prd_eco3`` (release 1.4, which R16 wrote again byte for byte; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner (1.08 V, 125 C, 5% OCV, 255 ps uncertainty) as the flow's own timer reports them at the stage reached, hold is the worst hold slack at the fast corner, and area is the standard cell area without fill. Figures before routing use estimated wires. A run that decided something has its own record. ``runs/signoff.csv`` is written by ``signoff run --record`` at the end of ``make signoff`` and holds the figures of the last recorded runs: R22's of ``prd_eco8`` (release 1.9), R21's of ``prd_eco7`` (release 1.8), R20's of ``prd_eco6`` (release 1.7), R19's of ``prd_eco5`` (release 1.6), R18's of ``prd_eco4`` (release 1.5), R15's of ``prd`` and ``prd_eco3`` (release 1.4, which R16 wrote again byte for byte; those of ``prd`` equal R11's, R12e's and R14's), R14's of ``prd_eco2`` (release 1.3) and R12e's of ``prd_eco1`` (release 1.2), both of which R15 rebuilt byte for byte without ``--record``; R08's were the ones of release 1.0. R09 and R10c ran without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -538,3 +538,12 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - DRC and LVS clean
      - 1,117,551
+   * - :doc:`r22_eco8`
+     - 1d7c977, release 1.9
+     - ECO 8 on 1.8's final database: ``apb_rst_n`` into the core domain through a second synchronizer for the set of ``flush_owed`` and the load of ``flush_guard``, two flip-flops added after ``bridge_rdata[11]`` on chain 3; the repair stages of ECO 1 to ECO 6 rebuilt byte-equal; a first build with the timing stage at 20 ps read -0.013 ns; the strict antenna check passes 1.9's GDS; the release build is open on the mutants alone; ``signoff run --release``: FAIL on the mutants alone
+     - +0.0149
+     - 0
+     - +0.0511
+     - 0
+     - DRC and LVS clean
+     - 1,118,472
