@@ -27,7 +27,7 @@ The short power-up passed there, because Verilator starts every flop at zero and
 Rebuild of ECO 1 to ECO 7
 =========================
 
-The machine held R21's build. The repair script had gained a branch for ECO 7 (f2aa156) after R21 had built ECO 1 to ECO 6, so ``make eco7`` at 9ad6d33 ran the extraction, repair and timing stages of ECO 1 to ECO 6 again (00:55 to 02:03, beside this ECO). Every ``eco.odb`` and ``final.odb`` of ECO 1 to ECO 7 came out byte-equal to R21's, so the finish stages and ECO 7 did not run again.
+The machine held R21's build. The repair script had gained a branch for ECO 7 (f2aa156) after R21 had built ECO 1 to ECO 6, so ``make eco7`` at ec5d2e2 ran the extraction, repair and timing stages of ECO 1 to ECO 6 again (00:55 to 02:03, beside this ECO). Every ``eco.odb`` and ``final.odb`` of ECO 1 to ECO 7 came out byte-equal to R21's, so the finish stages and ECO 7 did not run again.
 
 The ECO
 =======

@@ -62,7 +62,7 @@ It checks the environment on bad inputs, regenerates the test cases and compares
 
 `make signoff` rebuilds release 1.1 to GDS, runs the project's checks, reports and hand-off views and every `signoff` check of `prd`, applies ECO 1 to ECO 8 in turn beside them (`flow/eco.mk`), and then runs ECO 8's checks, views and sign-off (`prd_eco8`, release 1.9), the strict antenna check of its GDS (`make eco8-antenna`) and `make views-sdc-test` on its views; `prd` and `prd_eco8` record their figures in `runs/signoff.csv`. It then runs `make signoff-earlier`, the sign-offs of `prd_eco1` beside `prd_eco3`, then of `prd_eco2` beside `prd_eco4`, then of `prd_eco5` beside `prd_eco6`, each at `-j 5`, and then of `prd_eco7` alone (`ECO_SIGNOFF_TOGETHER=no` runs the seven one at a time at `SIGNOFF_JOBS`). This order has not been run as one command. The ECOs' patches are in `eco/` and their shared scripts are `flow/eco_plan.py`, `flow/eco_splice.tcl` and `flow/eco_repair.tcl`, with `flow/eco_timing.tcl` for ECO 5 to ECO 8 and `flow/eco_diodes.tcl`, the plan and splice of ECO 7's diodes. Every ECO's patches and scripts are still part of 1.9's build, since each ECO starts from the database of the one before; none is set aside. The flow stages are `make synth floorplan pdn place cts route eco finish`, each a checkpoint under `build/flow/`, redone only when the content of its inputs changes; the ECOs' are under `build/eco/flow/` and `build/eco2/flow/` to `build/eco8/flow/`. `make views-commit` and `make ecoN-views-commit` (N = 1 to 8) copy the hand-off views into `views/`, `make views-doc` and `make ecoN-views-doc` write the tables of the integration notes, `make picture`, `make congestion` and `make ecoN-picture` draw the pictures in `runs/`, `make ecoN-layers` (N = 2 to 8) list the layers that an ECO changed, `make antenna-strict` and `make ecoN-antenna` run the strict antenna check on a release's GDS (about 15 minutes), `make views-sdc-test` checks that the read-back of `prd_flat.sdc` fails without each exception, `make power-report` breaks down the clock network's power and the cell area of a finished build, and `make stall-report clock-report` (each with a `-test` target on bad inputs) the stall group's timing and the clock arrivals. `make done-slots` builds a copy of 1.4's bench with a monitor of internal signals under `build/done_slots` and prints the slot of each DONE cycle for R15's cases and the cycle and sequencer state of each drop in the walks of runs `overflow` and `overflow_cont` (the bench that `signoff` runs reads nothing inside the design).
 
-To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e, 1.3 90edb46, 1.4 cc1fade) beside the locked copy of the limits and testbench, give it an empty `build/`, and run `make signoff`: about 5 hours for 1.0, 3.5 hours for 1.1, 2.25 hours for 1.2, 2.6 hours for 1.3 and 3 hours for 1.4 (R16, [doc/releases.rst](doc/releases.rst)). For 1.4, cc1fade's RTL, constraints, flow scripts and locked patches equal 10a46da's, and R16 rebuilt all 27 compared databases and netlists byte-equal to R15's. Release 1.5 is built from 9f27514, release 1.6 from 3aa012d, release 1.7 from 779adb2 (or `make eco6` on any later commit of main), release 1.8 from 2c72ed3 (or `make eco7` on any later commit of main), and release 1.9 from 1d7c977 or any later commit of main; no `make signoff` of the five has been run as one command (R18 to R22 ran their parts). 1.9's should take about 8 hours with the earlier releases' sign-offs: in R21 the flow of 1.1 and ECO 1 to ECO 7 took 3.5 hours beside other runs, in R22 ECO 8's stages took about 35 minutes and the sign-off of `prd_eco8` about an hour. The ECO scripts of 3aa012d rebuild ECO 1 to ECO 4 byte-equal to R18's (R19), the plans of 779adb2 come out byte-equal for ECO 1 to ECO 5 (R20), ed8f4b5 rebuilt 1.1 to 1.4 byte-equal to R16's sums (R21), and 9ad6d33 rebuilt the repair stages of ECO 1 to ECO 6 byte-equal to R21's databases (R22).
+To rebuild a release, check out its commit (1.0 c29a72d, 1.1 d36b738, 1.2 9a6053e, 1.3 90edb46, 1.4 cc1fade) beside the locked copy of the limits and testbench, give it an empty `build/`, and run `make signoff`: about 5 hours for 1.0, 3.5 hours for 1.1, 2.25 hours for 1.2, 2.6 hours for 1.3 and 3 hours for 1.4 (R16, [doc/releases.rst](doc/releases.rst)). For 1.4, cc1fade's RTL, constraints, flow scripts and locked patches equal 10a46da's, and R16 rebuilt all 27 compared databases and netlists byte-equal to R15's. Release 1.5 is built from 9f27514, release 1.6 from 3aa012d, release 1.7 from 779adb2 (or `make eco6` on any later commit of main), release 1.8 from 2c72ed3 (or `make eco7` on any later commit of main), and release 1.9 from 1d7c977 or any later commit of main; no `make signoff` of the five has been run as one command (R18 to R22 ran their parts). 1.9's should take about 8 hours with the earlier releases' sign-offs: in R21 the flow of 1.1 and ECO 1 to ECO 7 took 3.5 hours beside other runs, in R22 ECO 8's stages took about 35 minutes and the sign-off of `prd_eco8` about an hour. The ECO scripts of 3aa012d rebuild ECO 1 to ECO 4 byte-equal to R18's (R19), the plans of 779adb2 come out byte-equal for ECO 1 to ECO 5 (R20), ed8f4b5 rebuilt 1.1 to 1.4 byte-equal to R16's sums (R21), and ec5d2e2 rebuilt the repair stages of ECO 1 to ECO 6 byte-equal to R21's databases (R22).
 
 ## Tools and environment
 
