@@ -424,7 +424,7 @@ Not run or not checked:
 
 * Trial 11 tries one phase of the pins against ``core_clk`` and ``apb_clk`` for each overlap. A synchronizer that resolves an edge a cycle late is not simulated; that two synchronizers of the same clock and depth leave at least one common cycle for pins that overlap for three edges is read from the RTL (specification, Resets).
 * Resets of both domains that overlap only at the pins while an engine that is not reset owes only the bins of a frame that the reset cut are not tried.
-* A core reset that begins within three ``apb_clk`` cycles after an APB reset alone, which the set term takes through the APB side's state, is not tried, as in 1.6 to 1.8.
+* A core reset that begins within three ``apb_clk`` cycles after an APB reset alone, which the set term takes through the APB side's state, is not tried, as in 1.6 to 1.8. On a copy of 1.9's sources outside the repository whose set term reads the pin's synchronizer alone, without ``apb_up_core``, runs ``core_reset`` and ``apb`` pass (R22), so the bench does not see that term.
 * The gate-level runs of sign-off start the flops at random and at all ones. Whether the power-up of run ``core_reset`` fails on 1.8's netlists from such starts was not run.
 * As in 1.7, the netlist can set ``flush_owed`` and load ``flush_guard`` in scan capture where the RTL does not, and no run covers ``test_mode``.
 

@@ -74,5 +74,5 @@ Left open and seen
 * The mutants, as in every release.
 * The setup slack of 1.9 is +0.0149 ns, 15 ps below 1.8's. The first build's timing stage, at 20 ps, made it worse (-0.013 ns), and no other repair of that path was tried.
 * The repair's own check counts antenna diodes as fanout outside an ECO of diodes and reads five drivers of 1.8 at a fanout of 9; sign-off counts no diode as fanout.
-* Trial 11 tries one phase of the pins for each overlap and no overlap at which a synchronizer resolves an edge late; the case of an engine that is not reset and owes only a cut frame's bins, and a core reset within three ``apb_clk`` cycles after an APB reset alone, are not tried (:doc:`../doc/verification`, Release 1.9).
+* Trial 11 tries one phase of the pins for each overlap and no overlap at which a synchronizer resolves an edge late; the case of an engine that is not reset and owes only a cut frame's bins, and a core reset within three ``apb_clk`` cycles after an APB reset alone, are not tried (:doc:`../doc/verification`, Release 1.9). A copy of 1.9's sources whose set term reads the pin's synchronizer alone, without ``apb_up_core``, passed runs ``core_reset`` and ``apb`` (built as above, outside the repository), so the bench does not see that term.
 * ``constraints/prd_common.sdc``, which is locked, still says that each reset pin reaches only the first stage of its own synchronizer; its 2 ns bound on the reset pins covers the new synchronizer's first stage (slack +1.12 ns at the slow corner).
