@@ -15,6 +15,7 @@
 * Open: ECO 5 (release 1.6) missed two of its frozen goals, set from its plan before its build: 106 cells added against 80 and 278 nets rerouted against 168, because the bounds had no term for the repair's 81 buffers on spliced wires over 200 um and their nets (`signoff/pending`, rows `prd_eco5:goals:*`). 1.6's layout stays as released.
 * Open, tool: `signoff`'s antenna check (`check_antennas` on the database) cannot judge nets into the SRAMs, so every configuration's `antenna:nets` item has a `tool:` row in `signoff/pending`, and `scripts/antenna_strict`, the kit's antenna deck read strictly on the GDS, stands in.
 * Open, kept as released: 1.6 to 1.8 take resets of both domains whose pins overlap for fewer than about eight `core_clk` edges as two resets apart, and with the FFT engine reset at the same time the flush beat never moves again (interface, Core and APB resets that overlap). Run on 1.8's RTL, which is 1.7's, with 1.9's bench (R22); 1.6's is read from its RTL, not run. Their benches do not try such overlaps, so their sign-offs do not see it.
+* Open in 1.9's bench: trial 11 tries one phase of the pins for each overlap, and neither an engine that is not reset and owes only a cut frame's bins nor a core reset within three `apb_clk` cycles after an APB reset alone; a copy whose set term drops `apb_up_core` passes runs `core_reset` and `apb` (R22, [doc/verification.rst](doc/verification.rst), Release 1.9).
 * Open, kept as released: the antenna faults of 1.1 to 1.7 in their GDS read strictly, 46 gates over the ratio limit of 200, three of them over 220 (`u_front.u_hist.u_hist0.u_mem`, 254, 236 and 225; R21), listed under each configuration's `antenna:nets` row in `signoff/pending`. The strict check names a gate inside an SRAM by its SRAM, not by its pin.
 * Open: the setup slack of 1.9 at the slow corner is +0.0149 ns (1.8 +0.0295 ns), on a path of `u_engine.u_binbuf` that ECO 8's rerouting moved. The ECO timing stage sizes cells of paths within 10 ps of zero on extracted wires in ECO 8 (20 ps in ECO 5 to ECO 7): at 20 ps it sized a buffer whose larger load and rerouted input net left a sibling path at -0.013 ns in the finished database, which its reading on the old wires did not show. The flow's own port timing reads input paths about 90 ps better than sign-off.
 * Open, kept as released: 1.2's defect, which fails run `overrun_walk` of `prd_eco1` (a walk of 1.2's bench in a run of its own, `eco/eco1_tb_runs.patch`), and 1.4's defect with CONT, which fails run `overflow_cont` of `prd_eco3`; each is listed under its configuration's rows in `signoff/pending`, and while its run fails, coverage and mutants are unmeasured for that release. 1.3's defect is not seen by `prd_eco2`'s checks, because R15's walk is in `eco/eco3_tb.patch` only. 1.1 to 1.4 also take a second flush answer as bins, 1.1 to 1.5 end a flush wait on an earlier flush's answer, and 1.6 does so after resets of both domains (interface, Where requests meet); only the benches of 1.5 to 1.7 test these, and 1.6's defect only 1.7's.
